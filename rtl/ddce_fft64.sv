@@ -25,8 +25,11 @@ module ddce_fft64 #(
   // Latency in enabled cycles
   // ----------------------------------------------------------------------
 
-  // input register 1, pairs (L + 1) per butterfly, multipliers 3 each
-  localparam int LATENCY = 1 + (32 + 1) + (16 + 1) + 3 + (8 + 1) + (4 + 1) + 3 + (2 + 1) + (1 + 1);
+  localparam int FEEDBACK     = 32 + 16 + 8 + 4 + 2 + 1;
+  localparam int BF2I_STAGES  = 1;
+  localparam int BF2II_STAGES = 2;
+  localparam int CMUL_STAGES  = 3;
+  localparam int LATENCY      = 1 + FEEDBACK + 3 * (BF2I_STAGES + BF2II_STAGES) + 2 * CMUL_STAGES;
 
   // ----------------------------------------------------------------------
   // Input register
@@ -234,35 +237,66 @@ module ddce_fft64 #(
   );
 
   // ----------------------------------------------------------------------
-  // Valid and tag
+  // Row valid and tag
   // ----------------------------------------------------------------------
 
-  // Output position m leaves exactly LATENCY enabled cycles after input
-  // position m, so the valid flag and tag of each sample follow it on
-  // plain delay lines.
-  ddce_fft_delay #(
-    .WIDTH      (1),
-    .DEPTH      (LATENCY),
-    .RESETTABLE (1'b1)
-  ) u_valid_delay (
-    .clk      (clk),
-    .reset    (reset),
-    .pipe_en  (pipe_en),
-    .scan_en  (scan_en),
-    .in_data  (in_valid),
-    .out_data (out_valid)
+  // The valid flag and the tag are sampled when in_k is 0 and held for
+  // the row, so they travel in a queue of rows rather than a delay line
+  // per sample. The row's first output is loaded LATENCY - 1 enabled
+  // edges later, when in_k is (LATENCY - 1) mod 64.
+  localparam int         QUEUE_ROWS = (LATENCY + 62) / 64;
+  localparam logic [5:0] LEAVE_K    = 6'((LATENCY - 1) % 64);
+
+  logic                  queue_gated_clk;
+  logic                  row_enters;
+  logic                  row_leaves;
+  logic [QUEUE_ROWS-1:0] queue_valid;
+  logic [TAG_WIDTH-1:0]  queue_tag [QUEUE_ROWS];
+
+  assign row_enters = in_k == 6'd0;
+  assign row_leaves = in_k == LEAVE_K;
+
+  ddce_clock_gate u_queue_clock_gate (
+    .clk         (clk),
+    .enable      (pipe_en),
+    .test_enable (scan_en),
+    .gated_clk   (queue_gated_clk)
   );
 
-  ddce_fft_delay #(
-    .WIDTH (TAG_WIDTH),
-    .DEPTH (LATENCY)
-  ) u_tag_delay (
-    .clk      (clk),
-    .reset    (reset),
-    .pipe_en  (pipe_en),
-    .scan_en  (scan_en),
-    .in_data  (in_tag),
-    .out_data (out_tag)
-  );
+  always_ff @(posedge queue_gated_clk) begin
+    if (row_enters) begin
+      queue_tag[0] <= in_tag;
+    end
+  end
+
+  for (genvar i = 1; i < QUEUE_ROWS; i++) begin : g_queue
+    always_ff @(posedge queue_gated_clk) begin
+      if (row_enters) begin
+        queue_tag[i] <= queue_tag[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge queue_gated_clk) begin
+    if (reset) begin
+      queue_valid <= '0;
+    end else if (row_enters) begin
+      queue_valid <= QUEUE_ROWS'({queue_valid, in_valid});
+    end
+  end
+
+  always_ff @(posedge queue_gated_clk) begin
+    if (row_leaves) begin
+      out_tag <= queue_tag[QUEUE_ROWS-1];
+    end
+  end
+
+  always_ff @(posedge queue_gated_clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else if (row_leaves) begin
+      out_valid <= queue_valid[QUEUE_ROWS-1];
+    end
+  end
 
 endmodule

@@ -22,6 +22,7 @@ module ddce_fft_bf2i #(
 
   logic                  gated_clk;
   logic                  second_half;
+  logic                  rotate_next;
   logic signed [WIDTH:0] feedback_re;
   logic signed [WIDTH:0] feedback_im;
   logic signed [WIDTH:0] store_re;
@@ -30,17 +31,26 @@ module ddce_fft_bf2i #(
   logic signed [WIDTH:0] result_im;
 
   assign second_half = in_position[LOG2_LENGTH];
+  assign rotate_next = in_position[LOG2_LENGTH-1];
 
   // ----------------------------------------------------------------------
   // Butterfly
   // ----------------------------------------------------------------------
 
+  // Outputs that the second butterfly will rotate by -j leave with real
+  // and imaginary parts swapped. Only stored differences are affected, so
+  // the swap stays off the adder path of both butterflies.
   always_comb begin
     if (second_half) begin
       result_re = feedback_re + in_re;
       result_im = feedback_im + in_im;
       store_re  = feedback_re - in_re;
       store_im  = feedback_im - in_im;
+    end else if (rotate_next) begin
+      result_re = feedback_im;
+      result_im = feedback_re;
+      store_re  = (WIDTH + 1)'(in_re);
+      store_im  = (WIDTH + 1)'(in_im);
     end else begin
       result_re = feedback_re;
       result_im = feedback_im;

@@ -19,8 +19,25 @@ module ddce_fft_cmul #(
   output logic        [5:0]           out_position
 );
 
-  localparam int PRODUCT_WIDTH = IN_WIDTH + 9;
-  localparam int SUM_WIDTH     = IN_WIDTH + 18;
+  // Only the bits up to the output's sign are formed, since arithmetic
+  // modulo 2^SUM_WIDTH is exact for them.
+  localparam int DIGITS      = 8;
+  localparam int ROW_WIDTH   = IN_WIDTH + 1;
+  localparam int SUM_WIDTH   = 15 + OUT_WIDTH;
+  localparam int ROWS        = 2 * DIGITS + 1;
+  localparam int LEVELS      = 6;
+  localparam int SPLIT_LEVEL = 5;
+
+  function automatic int rows_after(input int level);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < level; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  localparam int SPLIT_ROWS = rows_after(SPLIT_LEVEL);
 
   logic [2:0] gated_clk;
 
@@ -34,18 +51,28 @@ module ddce_fft_cmul #(
   end
 
   // ----------------------------------------------------------------------
-  // Stage 1: operands and twiddle
+  // Stage 1: operands and twiddle digits
   // ----------------------------------------------------------------------
 
   logic signed [15:0]         cosine;
   logic signed [15:0]         sine;
   logic                       bypass;
+  logic        [16:0]         cosine_bits;
+  logic        [16:0]         sine_bits;
+  logic        [DIGITS-1:0]   cosine_one;
+  logic        [DIGITS-1:0]   cosine_two;
+  logic        [DIGITS-1:0]   cosine_negative;
+  logic        [DIGITS-1:0]   sine_one;
+  logic        [DIGITS-1:0]   sine_two;
+  logic        [DIGITS-1:0]   sine_negative;
   logic signed [IN_WIDTH-1:0] a;
   logic signed [IN_WIDTH-1:0] b;
-  logic signed [8:0]          cosine_high;
-  logic signed [8:0]          cosine_low;
-  logic signed [8:0]          sine_high;
-  logic signed [8:0]          sine_low;
+  logic        [DIGITS-1:0]   cosine_one_q;
+  logic        [DIGITS-1:0]   cosine_two_q;
+  logic        [DIGITS-1:0]   cosine_negative_q;
+  logic        [DIGITS-1:0]   sine_one_q;
+  logic        [DIGITS-1:0]   sine_two_q;
+  logic        [DIGITS-1:0]   sine_negative_q;
   logic        [5:0]          operand_position;
 
   ddce_fft_twiddle #(
@@ -57,23 +84,41 @@ module ddce_fft_cmul #(
     .bypass   (bypass)
   );
 
-  // Each twiddle is split into a signed high byte and an unsigned low
-  // byte. A bypassed sample is multiplied by exactly 2^15 (high byte 128),
-  // which the rounding of stage 3 returns unchanged.
-  always_ff @(posedge gated_clk[0]) begin
-    a <= in_re;
-    b <= in_im;
-    if (bypass) begin
-      cosine_high <= 9'sd128;
-      cosine_low  <= 9'sd0;
-      sine_high   <= 9'sd0;
-      sine_low    <= 9'sd0;
-    end else begin
-      cosine_high <= 9'(signed'(cosine[15:8]));
-      cosine_low  <= {1'b0, cosine[7:0]};
-      sine_high   <= 9'(signed'(sine[15:8]));
-      sine_low    <= {1'b0, sine[7:0]};
+  assign cosine_bits = {cosine, 1'b0};
+  assign sine_bits   = {sine, 1'b0};
+
+  // Radix-4 Booth digits of the twiddle. A bypassed sample is multiplied
+  // by exactly 2^15 (top digit +2, which no 16-bit value recodes to),
+  // and the rounding of stage 3 returns it unchanged.
+  for (genvar i = 0; i < DIGITS; i++) begin : g_digit
+    always_comb begin
+      if (bypass) begin
+        cosine_one[i]      = 1'b0;
+        cosine_two[i]      = i == DIGITS - 1;
+        cosine_negative[i] = 1'b0;
+        sine_one[i]        = 1'b0;
+        sine_two[i]        = 1'b0;
+        sine_negative[i]   = 1'b0;
+      end else begin
+        cosine_one[i]      = cosine_bits[2*i+1] ^ cosine_bits[2*i];
+        cosine_two[i]      = (cosine_bits[2*i+2] & ~cosine_bits[2*i+1] & ~cosine_bits[2*i]) | (~cosine_bits[2*i+2] & cosine_bits[2*i+1] & cosine_bits[2*i]);
+        cosine_negative[i] = cosine_bits[2*i+2];
+        sine_one[i]        = sine_bits[2*i+1] ^ sine_bits[2*i];
+        sine_two[i]        = (sine_bits[2*i+2] & ~sine_bits[2*i+1] & ~sine_bits[2*i]) | (~sine_bits[2*i+2] & sine_bits[2*i+1] & sine_bits[2*i]);
+        sine_negative[i]   = sine_bits[2*i+2];
+      end
     end
+  end
+
+  always_ff @(posedge gated_clk[0]) begin
+    a                 <= in_re;
+    b                 <= in_im;
+    cosine_one_q      <= cosine_one;
+    cosine_two_q      <= cosine_two;
+    cosine_negative_q <= cosine_negative;
+    sine_one_q        <= sine_one;
+    sine_two_q        <= sine_two;
+    sine_negative_q   <= sine_negative;
   end
 
   always_ff @(posedge gated_clk[0]) begin
@@ -85,47 +130,137 @@ module ddce_fft_cmul #(
   end
 
   // ----------------------------------------------------------------------
-  // Stage 2: partial products
+  // Stage 2: partial products and carry-save tree
   // ----------------------------------------------------------------------
 
-  logic signed [PRODUCT_WIDTH-1:0] a_cosine_high;
-  logic signed [PRODUCT_WIDTH-1:0] a_cosine_low;
-  logic signed [PRODUCT_WIDTH-1:0] b_sine_high;
-  logic signed [PRODUCT_WIDTH-1:0] b_sine_low;
-  logic signed [PRODUCT_WIDTH-1:0] b_cosine_high;
-  logic signed [PRODUCT_WIDTH-1:0] b_cosine_low;
-  logic signed [PRODUCT_WIDTH-1:0] a_sine_high;
-  logic signed [PRODUCT_WIDTH-1:0] a_sine_low;
-  logic        [5:0]               product_position;
+  // Component 0 is a C + b S, component 1 is b C + a (-S). Negating a
+  // Booth digit only flips its sign flag, and a zero digit with the flag
+  // set still adds zero.
+  logic [DIGITS-1:0] select_one      [2][2];
+  logic [DIGITS-1:0] select_two      [2][2];
+  logic [DIGITS-1:0] select_negative [2][2];
+  logic [IN_WIDTH-1:0] multiplicand  [2][2];
+
+  assign multiplicand[0][0]    = a;
+  assign multiplicand[0][1]    = b;
+  assign multiplicand[1][0]    = b;
+  assign multiplicand[1][1]    = a;
+  assign select_one[0][0]      = cosine_one_q;
+  assign select_one[0][1]      = sine_one_q;
+  assign select_one[1][0]      = cosine_one_q;
+  assign select_one[1][1]      = sine_one_q;
+  assign select_two[0][0]      = cosine_two_q;
+  assign select_two[0][1]      = sine_two_q;
+  assign select_two[1][0]      = cosine_two_q;
+  assign select_two[1][1]      = sine_two_q;
+  assign select_negative[0][0] = cosine_negative_q;
+  assign select_negative[0][1] = sine_negative_q;
+  assign select_negative[1][0] = cosine_negative_q;
+  assign select_negative[1][1] = ~sine_negative_q;
+
+  logic [SUM_WIDTH-1:0] split_rows [2][SPLIT_ROWS];
+  logic [SUM_WIDTH-1:0] split_q    [2][SPLIT_ROWS];
+  logic [SUM_WIDTH-1:0] final_rows [2][2];
+  logic [5:0]           tree_position;
+
+  for (genvar c = 0; c < 2; c++) begin : g_component
+    logic [SUM_WIDTH-1:0] partial [ROWS];
+
+    // Partial product rows
+    for (genvar p = 0; p < 2; p++) begin : g_product
+      for (genvar i = 0; i < DIGITS; i++) begin : g_row
+        logic [ROW_WIDTH-1:0] magnitude;
+        logic [ROW_WIDTH-1:0] row;
+        logic [SUM_WIDTH-1:0] shifted;
+
+        always_comb begin
+          if (select_one[c][p][i]) begin
+            magnitude = ROW_WIDTH'(signed'(multiplicand[c][p]));
+          end else if (select_two[c][p][i]) begin
+            magnitude = {multiplicand[c][p], 1'b0};
+          end else begin
+            magnitude = '0;
+          end
+        end
+
+        assign row     = magnitude ^ {ROW_WIDTH{select_negative[c][p][i]}};
+        assign shifted = SUM_WIDTH'(signed'(row)) << (2 * i);
+
+        // The +1 of a negative digit sits in the gap below the next row
+        if (i == 0) begin : g_first
+          assign partial[DIGITS*p+i] = shifted;
+        end else begin : g_next
+          assign partial[DIGITS*p+i] = shifted | (SUM_WIDTH'(select_negative[c][p][i-1]) << (2 * i - 2));
+        end
+      end
+    end
+
+    // The rounding constant 2^14 and the +1 of both top digits share one
+    // row, as the two-bit count (1 + n0 + n1) at bit 14.
+    logic negative_top_0;
+    logic negative_top_1;
+
+    assign negative_top_0   = select_negative[c][0][DIGITS-1];
+    assign negative_top_1   = select_negative[c][1][DIGITS-1];
+    assign partial[ROWS-1] = SUM_WIDTH'({negative_top_0 | negative_top_1, ~(negative_top_0 ^ negative_top_1)}) << 14;
+
+    // Three-to-two reduction levels
+    for (genvar l = 0; l < LEVELS; l++) begin : g_level
+      localparam int COUNT  = rows_after(l);
+      localparam int GROUPS = COUNT / 3;
+
+      logic [SUM_WIDTH-1:0] source [COUNT];
+      logic [SUM_WIDTH-1:0] result [rows_after(l + 1)];
+
+      for (genvar r = 0; r < COUNT; r++) begin : g_source
+        if (l == 0) begin : g_partial
+          assign source[r] = partial[r];
+        end else if (l == SPLIT_LEVEL) begin : g_registered
+          assign source[r] = split_q[c][r];
+        end else begin : g_previous
+          assign source[r] = g_level[l-1].result[r];
+        end
+      end
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        assign result[2*g]   = source[3*g] ^ source[3*g+1] ^ source[3*g+2];
+        assign result[2*g+1] = ((source[3*g] & source[3*g+1]) | (source[3*g] & source[3*g+2]) | (source[3*g+1] & source[3*g+2])) << 1;
+      end
+
+      for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
+        assign result[r-GROUPS] = source[r];
+      end
+    end
+
+    for (genvar r = 0; r < SPLIT_ROWS; r++) begin : g_split
+      assign split_rows[c][r] = g_level[SPLIT_LEVEL-1].result[r];
+    end
+
+    assign final_rows[c][0] = g_level[LEVELS-1].result[0];
+    assign final_rows[c][1] = g_level[LEVELS-1].result[1];
+  end
 
   always_ff @(posedge gated_clk[1]) begin
-    a_cosine_high <= a * cosine_high;
-    a_cosine_low  <= a * cosine_low;
-    b_sine_high   <= b * sine_high;
-    b_sine_low    <= b * sine_low;
-    b_cosine_high <= b * cosine_high;
-    b_cosine_low  <= b * cosine_low;
-    a_sine_high   <= a * sine_high;
-    a_sine_low    <= a * sine_low;
+    split_q <= split_rows;
   end
 
   always_ff @(posedge gated_clk[1]) begin
     if (reset) begin
-      product_position <= '0;
+      tree_position <= '0;
     end else begin
-      product_position <= operand_position;
+      tree_position <= operand_position;
     end
   end
 
   // ----------------------------------------------------------------------
-  // Stage 3: sum and round
+  // Stage 3: final add and round
   // ----------------------------------------------------------------------
 
-  logic signed [SUM_WIDTH-1:0] sum_re;
-  logic signed [SUM_WIDTH-1:0] sum_im;
+  logic [SUM_WIDTH-1:0] sum_re;
+  logic [SUM_WIDTH-1:0] sum_im;
 
-  assign sum_re = (SUM_WIDTH'(a_cosine_high) <<< 8) + SUM_WIDTH'(a_cosine_low) + (SUM_WIDTH'(b_sine_high) <<< 8) + SUM_WIDTH'(b_sine_low) + 16384;
-  assign sum_im = (SUM_WIDTH'(b_cosine_high) <<< 8) + SUM_WIDTH'(b_cosine_low) - (SUM_WIDTH'(a_sine_high) <<< 8) - SUM_WIDTH'(a_sine_low) + 16384;
+  assign sum_re = final_rows[0][0] + final_rows[0][1];
+  assign sum_im = final_rows[1][0] + final_rows[1][1];
 
   always_ff @(posedge gated_clk[2]) begin
     out_re <= sum_re[15 +: OUT_WIDTH];
@@ -136,7 +271,7 @@ module ddce_fft_cmul #(
     if (reset) begin
       out_position <= '0;
     end else begin
-      out_position <= product_position;
+      out_position <= tree_position;
     end
   end
 

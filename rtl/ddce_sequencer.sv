@@ -153,8 +153,12 @@ module ddce_sequencer (
         pair_elapsed <= pair_elapsed + 5'd1;
       end
 
+      // A misaligned pair gives its bank set back, so the next pair takes
+      // that parity again instead of running into the frame in process.
       if (accept) begin
         next_parity <= ~next_parity;
+      end else if (timeout & ~pair_drop) begin
+        next_parity <= pair_parity;
       end
     end
   end

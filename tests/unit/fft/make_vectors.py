@@ -9,7 +9,7 @@ import os
 import random
 import sys
 
-ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+ROOT = os.environ.get("DDCE_ROOT", os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from ddce_model import fft64, full_scale_tone_sample  # noqa: E402
@@ -86,22 +86,23 @@ def random_rows(rng, count):
 # ----------------------------------------------------------------------
 
 def schedule(rng, rows):
-    """Rows in slot order, some back to back, some after gaps of idle rows."""
+    """Whole rows, some back to back, some after gaps of invalid rows."""
     cycles = []
     expected = []
     for row in rows:
         gap = rng.choice((0, 0, 0, 1, 2))
-        for _ in range(gap * 64):
-            k = len(cycles) % 64
-            cycles.append((0, rng.randrange(256), k, rng.randrange(65536), rng.randrange(65536)))
+        for _ in range(gap):
+            tag = rng.randrange(256)
+            for k in range(64):
+                cycles.append((0, tag, k, rng.randrange(65536), rng.randrange(65536)))
 
-        tags = [rng.randrange(256) for _ in range(64)]
+        tag = rng.randrange(256)
         for k, (re, im) in enumerate(row):
-            cycles.append((1, tags[k], k, im & 0xFFFF, re & 0xFFFF))
+            cycles.append((1, tag, k, im & 0xFFFF, re & 0xFFFF))
 
         spectrum = fft64(row)
         for m, (re, im) in enumerate(spectrum):
-            expected.append((tags[m], m, im & 0xFFFFF, re & 0xFFFFF))
+            expected.append((tag, m, im & 0xFFFFF, re & 0xFFFFF))
 
     for _ in range(FLUSH_ROWS * 64):
         k = len(cycles) % 64
