@@ -26,9 +26,9 @@ module ddce_fft64 #(
   // ----------------------------------------------------------------------
 
   localparam int FEEDBACK     = 32 + 16 + 8 + 4 + 2 + 1;
-  localparam int BF2I_STAGES  = 1;
+  localparam int BF2I_STAGES  = 2;
   localparam int BF2II_STAGES = 2;
-  localparam int CMUL_STAGES  = 3;
+  localparam int CMUL_STAGES  = 4;
   localparam int LATENCY      = 1 + FEEDBACK + 3 * (BF2I_STAGES + BF2II_STAGES) + 2 * CMUL_STAGES;
 
   // ----------------------------------------------------------------------

@@ -26,7 +26,7 @@ module ddce_fft_cmul #(
   localparam int SUM_WIDTH   = 15 + OUT_WIDTH;
   localparam int ROWS        = 2 * DIGITS + 1;
   localparam int LEVELS      = 6;
-  localparam int SPLIT_LEVEL = 5;
+  localparam int SPLIT_LEVEL = 4;
 
   function automatic int rows_after(input int level);
     int count;
@@ -39,9 +39,9 @@ module ddce_fft_cmul #(
 
   localparam int SPLIT_ROWS = rows_after(SPLIT_LEVEL);
 
-  logic [2:0] gated_clk;
+  logic [3:0] gated_clk;
 
-  for (genvar s = 0; s < 3; s++) begin : g_gate
+  for (genvar s = 0; s < 4; s++) begin : g_gate
     ddce_clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (pipe_en),
@@ -89,7 +89,7 @@ module ddce_fft_cmul #(
 
   // Radix-4 Booth digits of the twiddle. A bypassed sample is multiplied
   // by exactly 2^15 (top digit +2, which no 16-bit value recodes to),
-  // and the rounding of stage 3 returns it unchanged.
+  // and the rounding returns it unchanged.
   for (genvar i = 0; i < DIGITS; i++) begin : g_digit
     always_comb begin
       if (bypass) begin
@@ -253,25 +253,79 @@ module ddce_fft_cmul #(
   end
 
   // ----------------------------------------------------------------------
-  // Stage 3: final add and round
+  // Stage 3: last reduction and segment sums
   // ----------------------------------------------------------------------
 
-  logic [SUM_WIDTH-1:0] sum_re;
-  logic [SUM_WIDTH-1:0] sum_im;
+  // The final add runs as four segments with no carry between them: bits
+  // 7:0 and 14:8, which only give the carry into the result, and the two
+  // halves of the result. Stage 4 adds the carries. Synthesis maps a
+  // whole-width add as ripple carry, which does not fit one cycle.
+  localparam int MIDDLE = OUT_WIDTH / 2;
+  localparam int TOP    = OUT_WIDTH - MIDDLE;
 
-  assign sum_re = final_rows[0][0] + final_rows[0][1];
-  assign sum_im = final_rows[1][0] + final_rows[1][1];
+  logic                 low_carry_q   [2];
+  logic                 next_carry_q  [2];
+  logic                 next_ones_q   [2];
+  logic [MIDDLE:0]      middle_q      [2];
+  logic [TOP-1:0]       top_q         [2];
+  logic [OUT_WIDTH-1:0] product       [2];
+  logic [5:0]           sum_position;
 
-  always_ff @(posedge gated_clk[2]) begin
-    out_re <= sum_re[15 +: OUT_WIDTH];
-    out_im <= sum_im[15 +: OUT_WIDTH];
+  for (genvar c = 0; c < 2; c++) begin : g_segment
+    logic [8:0]      low_sum;
+    logic [7:0]      next_sum;
+    logic [MIDDLE:0] middle_sum;
+    logic [TOP-1:0]  top_sum;
+
+    assign low_sum    = {1'b0, final_rows[c][0][7:0]} + {1'b0, final_rows[c][1][7:0]};
+    assign next_sum   = {1'b0, final_rows[c][0][14:8]} + {1'b0, final_rows[c][1][14:8]};
+    assign middle_sum = {1'b0, final_rows[c][0][15 +: MIDDLE]} + {1'b0, final_rows[c][1][15 +: MIDDLE]};
+    assign top_sum    = final_rows[c][0][SUM_WIDTH-1 -: TOP] + final_rows[c][1][SUM_WIDTH-1 -: TOP];
+
+    always_ff @(posedge gated_clk[2]) begin
+      low_carry_q[c]  <= low_sum[8];
+      next_carry_q[c] <= next_sum[7];
+      next_ones_q[c]  <= &next_sum[6:0];
+      middle_q[c]     <= middle_sum;
+      top_q[c]        <= top_sum;
+    end
   end
 
   always_ff @(posedge gated_clk[2]) begin
     if (reset) begin
+      sum_position <= '0;
+    end else begin
+      sum_position <= tree_position;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 4: carries and result
+  // ----------------------------------------------------------------------
+
+  for (genvar c = 0; c < 2; c++) begin : g_carry
+    logic              middle_carry_in;
+    logic              top_carry_in;
+    logic [MIDDLE-1:0] middle;
+    logic [TOP-1:0]    top;
+
+    assign middle_carry_in = next_carry_q[c] | (next_ones_q[c] & low_carry_q[c]);
+    assign top_carry_in    = middle_q[c][MIDDLE] | (&middle_q[c][MIDDLE-1:0] & middle_carry_in);
+    assign middle          = middle_q[c][MIDDLE-1:0] + MIDDLE'(middle_carry_in);
+    assign top             = top_q[c] + TOP'(top_carry_in);
+    assign product[c]      = {top, middle};
+  end
+
+  always_ff @(posedge gated_clk[3]) begin
+    out_re <= product[0];
+    out_im <= product[1];
+  end
+
+  always_ff @(posedge gated_clk[3]) begin
+    if (reset) begin
       out_position <= '0;
     end else begin
-      out_position <= tree_position;
+      out_position <= sum_position;
     end
   end
 

@@ -298,13 +298,15 @@ module tb_sequencer;
       end
     join
     expected_misalign += 8'(pairs);
+
+    // Each misaligned pair gives its parity back, so every opening here
+    // takes the same bank set and the next paired frame takes it again.
     for (int i = first; i < open_total; i++) begin
       if (open_bits[i] == 2'b11 || open_par[i] != expected_parity) begin
         $display("ERROR %s: opening %b parity %0d, expected one antenna with parity %0d",
                  name, open_bits[i], open_par[i], expected_parity);
         errors++;
       end
-      expected_parity = ~expected_parity;
     end
     if (open_total - first != pairs) begin
       $display("ERROR %s: %0d openings, expected %0d", name, open_total - first, pairs);
@@ -367,7 +369,7 @@ module tb_sequencer;
     set_constants(7'd64, 8'h55, 5'd5);
     paired_frame("skew -16", -16, 7'd64);
 
-    // Unpaired tusers, each taking a free bank set
+    // Unpaired tusers on a free bank set
     unpaired_frames("skew +17", 17, SAMPLES, SAMPLES);
     unpaired_frames("skew -17", -17, SAMPLES, SAMPLES);
     unpaired_frames("antenna 1 missing", 0, SAMPLES, 0);
@@ -381,16 +383,28 @@ module tb_sequencer;
     expected_incomplete++;
     paired_frame("after short frame", 0, 7'd10);
 
-    // Unpaired tusers while the previous frame holds the next bank set
+    // Unpaired tusers beside a frame in process
     first = open_total;
-    send_pair(17, SAMPLES, SAMPLES);
+    fork
+      send_pair(17, SAMPLES, SAMPLES);
+      begin
+        repeat (17 + 40) @(negedge clk);
+        if (capturing != 2'b00) begin
+          $display("ERROR skew +17 busy: capture still running after the pairing window (%b)", capturing);
+          errors++;
+        end
+      end
+    join
     expected_misalign += 8'd2;
-    expected_overrun++;
-    if (open_total - first != 1 || open_bits[first] != 2'b01 || open_par[first] != expected_parity) begin
-      $display("ERROR skew +17 busy: expected one opening of antenna 0 with parity %0d", expected_parity);
+
+    // The late antenna reopens the bank set that antenna 0 gave back, not
+    // the one in process, so this is two misaligned tusers and no overrun.
+    if (open_total - first != 2 || open_bits[first] != 2'b01 || open_bits[first+1] != 2'b10 ||
+        open_par[first] != expected_parity || open_par[first+1] != expected_parity) begin
+      $display("ERROR skew +17 busy: expected openings of antenna 0 then antenna 1, both with parity %0d",
+               expected_parity);
       errors++;
     end
-    expected_parity = ~expected_parity;
     check_counters("skew +17 busy");
 
     // Overrun while the engine holds both bank sets
