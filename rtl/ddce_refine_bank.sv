@@ -209,6 +209,38 @@ module ddce_refine_bank #(
   end
 
   // ====================================================================
+  // Sample recoding
+  // ====================================================================
+
+  // The sample waits two cycles for the lanes' phasor tables. Its radix-4
+  // Booth digits are formed once here, ahead of each lane's own register.
+  logic [31:0]     sample_delayed;
+  logic [31:0]     sample_aligned;
+  logic [1:0][7:0] digit_one;
+  logic [1:0][7:0] digit_two;
+  logic [1:0][7:0] digit_negative;
+
+  always_ff @(posedge gated_clk) begin
+    sample_delayed <= ref_rsp_data;
+    sample_aligned <= sample_delayed;
+  end
+
+  always_comb begin
+    logic [16:0] extended;
+    logic [2:0]  group;
+
+    for (int s = 0; s < 2; s++) begin
+      extended = {sample_aligned[16 * s +: 16], 1'b0};
+      for (int i = 0; i < 8; i++) begin
+        group                = extended[2 * i +: 3];
+        digit_one[s][i]      = group[1] ^ group[0];
+        digit_two[s][i]      = group == 3'b100 || group == 3'b011;
+        digit_negative[s][i] = group[2];
+      end
+    end
+  end
+
+  // ====================================================================
   // Lanes
   // ====================================================================
 
@@ -219,19 +251,20 @@ module ddce_refine_bank #(
     ddce_refine_lane #(
       .LANE (l)
     ) u_lane (
-      .clk         (clk),
-      .reset       (reset),
-      .pipe_en     (pipe_en),
-      .scan_en     (scan_en),
-      .sample      (ref_rsp_data),
-      .phase_valid (control_valid[0]),
-      .phase_first (control_first[0]),
-      .phase_base  (control_base[0]),
-      .sum_valid   (control_valid[3]),
-      .sum_first   (control_first[3]),
-      .sum_last    (control_last[3]),
-      .result_re   (result_re[l]),
-      .result_im   (result_im[l])
+      .clk            (clk),
+      .reset          (reset),
+      .pipe_en        (pipe_en),
+      .scan_en        (scan_en),
+      .digit_one      (digit_one),
+      .digit_two      (digit_two),
+      .digit_negative (digit_negative),
+      .phase_valid    (control_valid[0]),
+      .phase_first    (control_first[0]),
+      .phase_base     (control_base[0]),
+      .sum_valid      (control_valid[3]),
+      .sum_last       (control_last[3]),
+      .result_re      (result_re[l]),
+      .result_im      (result_im[l])
     );
   end
 

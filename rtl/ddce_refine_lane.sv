@@ -5,48 +5,124 @@
 module ddce_refine_lane #(
   parameter int LANE = 0
 ) (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        pipe_en,
-  input  logic        scan_en,
-  input  logic [31:0] sample,
-  input  logic        phase_valid,
-  input  logic        phase_first,
-  input  logic [9:0]  phase_base,
-  input  logic        sum_valid,
-  input  logic        sum_first,
-  input  logic        sum_last,
-  output logic [31:0] result_re,
-  output logic [31:0] result_im
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            pipe_en,
+  input  logic            scan_en,
+  input  logic [1:0][7:0] digit_one,
+  input  logic [1:0][7:0] digit_two,
+  input  logic [1:0][7:0] digit_negative,
+  input  logic            phase_valid,
+  input  logic            phase_first,
+  input  logic [9:0]      phase_base,
+  input  logic            sum_valid,
+  input  logic            sum_last,
+  output logic [31:0]     result_re,
+  output logic [31:0]     result_im
 );
 
-  localparam int WIDTH = 32;
-  localparam int ROWS  = 30;
+  localparam int WIDTH = 30;
+  localparam int ROWS  = 19;
   localparam int NODES = 3 * ROWS - 4;
 
-  logic gated_clk;
+  // The sixteen Booth rows are sign-extended by inverting their top bit
+  // and adding -2^(14 + 2i) for each row i of both products. This
+  // constant holds those terms and the rounding eight, modulo 2^30.
+  localparam logic [WIDTH-1:0] ROW_CONSTANT = 30'h15558008;
 
-  ddce_clock_gate u_clock_gate (
+  // ====================================================================
+  // Clock gates
+  // ====================================================================
+
+  logic phase_clk;
+  logic table_clk;
+  logic digit_clk;
+  logic re_product_clk;
+  logic im_product_clk;
+  logic term_clk;
+  logic accumulator_clk;
+  logic result_clk;
+  logic phase_enable;
+  logic term_enable;
+  logic result_enable;
+  logic term_valid;
+  logic term_last;
+
+  assign phase_enable  = pipe_en && phase_valid;
+  assign term_enable   = pipe_en && (term_valid || reset);
+  assign result_enable = pipe_en && term_valid && term_last;
+
+  ddce_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (phase_enable),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  ddce_clock_gate u_table_gate (
     .clk         (clk),
     .enable      (pipe_en),
     .test_enable (scan_en),
-    .gated_clk   (gated_clk)
+    .gated_clk   (table_clk)
+  );
+
+  ddce_clock_gate u_digit_gate (
+    .clk         (clk),
+    .enable      (pipe_en),
+    .test_enable (scan_en),
+    .gated_clk   (digit_clk)
+  );
+
+  ddce_clock_gate u_re_product_gate (
+    .clk         (clk),
+    .enable      (pipe_en),
+    .test_enable (scan_en),
+    .gated_clk   (re_product_clk)
+  );
+
+  ddce_clock_gate u_im_product_gate (
+    .clk         (clk),
+    .enable      (pipe_en),
+    .test_enable (scan_en),
+    .gated_clk   (im_product_clk)
+  );
+
+  ddce_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (pipe_en),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  ddce_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (term_enable),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  ddce_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
   );
 
   // ====================================================================
-  // Sample delay
+  // Sample digits
   // ====================================================================
 
-  // The broadcast sample is registered here again, so that its long
-  // route to every lane ends in a flop.
-  logic [31:0] sample_phase;
-  logic [31:0] sample_table;
-  logic [31:0] sample_product;
+  // The broadcast sample arrives already Booth-recoded and is
+  // registered here again, so that its route to every lane ends in a
+  // flop.
+  logic [1:0][7:0] one;
+  logic [1:0][7:0] two;
+  logic [1:0][7:0] negative;
 
-  always_ff @(posedge gated_clk) begin
-    sample_phase   <= sample;
-    sample_table   <= sample_phase;
-    sample_product <= sample_table;
+  always_ff @(posedge digit_clk) begin
+    one      <= digit_one;
+    two      <= digit_two;
+    negative <= digit_negative;
   end
 
   // ====================================================================
@@ -65,16 +141,14 @@ module ddce_refine_lane #(
   assign phase_next = phase_first ? 10'd0 : phase + step;
   assign fraction   = phase_next[7:0];
 
-  always_ff @(posedge gated_clk) begin
-    if (phase_valid) begin
-      phase <= phase_next;
-      if (phase_first) begin
-        step <= phase_base + 10'(LANE);
-      end
+  always_ff @(posedge phase_clk) begin
+    phase <= phase_next;
+    if (phase_first) begin
+      step <= phase_base + 10'(LANE);
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge table_clk) begin
     sin_index    <= phase_next[8] ? 9'd256 - 9'(fraction) : 9'(fraction);
     cos_index    <= phase_next[8] ? 9'(fraction) : 9'd256 - 9'(fraction);
     sin_negative <= phase_next[9];
@@ -85,62 +159,80 @@ module ddce_refine_lane #(
   // Quarter-wave table
   // ====================================================================
 
-  logic        [12:0] sin_magnitude;
-  logic        [12:0] cos_magnitude;
-  logic signed [13:0] cosine;
-  logic signed [13:0] sine;
-  logic signed [13:0] sine_negated;
+  logic [12:0] sin_table;
+  logic [12:0] cos_table;
+  logic [12:0] sin_magnitude;
+  logic [12:0] cos_magnitude;
+  logic        sin_sign;
+  logic        cos_sign;
 
   ddce_phasor_rom u_sin_rom (
     .index (sin_index),
-    .value (sin_magnitude)
+    .value (sin_table)
   );
 
   ddce_phasor_rom u_cos_rom (
     .index (cos_index),
-    .value (cos_magnitude)
+    .value (cos_table)
   );
 
-  always_ff @(posedge gated_clk) begin
-    cosine       <= cos_negative ? -14'(cos_magnitude) : 14'(cos_magnitude);
-    sine         <= sin_negative ? -14'(sin_magnitude) : 14'(sin_magnitude);
-    sine_negated <= sin_negative ? 14'(sin_magnitude) : -14'(sin_magnitude);
+  always_ff @(posedge table_clk) begin
+    sin_magnitude <= sin_table;
+    cos_magnitude <= cos_table;
+    sin_sign      <= sin_negative;
+    cos_sign      <= cos_negative;
   end
 
   // ====================================================================
   // Complex product in carry-save form
   // ====================================================================
 
-  // re = I cos + Q sin + 8 and im = Q cos - I sin + 8. The top bit of
-  // each phasor has negative weight, so its row is inverted and the one
-  // is added in the last two rows together with the rounding constant.
+  // re = I cos + Q sin + 8 and im = Q cos - I sin + 8. Each Booth digit
+  // of the sample picks 0, 1 or 2 times a phasor magnitude; the digit
+  // sign and the phasor sign together decide the negation, whose one
+  // is added in rows 16 and 17.
+  function automatic logic [14:0] booth_row(
+    input logic        one_row,
+    input logic        two_row,
+    input logic        negate,
+    input logic [12:0] magnitude
+  );
+    logic [13:0] multiple;
+    multiple = one_row ? 14'(magnitude) : two_row ? {magnitude, 1'b0} : 14'd0;
+    return {!negate, multiple ^ {14{negate}}};
+  endfunction
+
   logic [NODES-1:0][WIDTH-1:0] re_node;
   logic [NODES-1:0][WIDTH-1:0] im_node;
 
   always_comb begin
-    logic [WIDTH-1:0] in_phase;
-    logic [WIDTH-1:0] quadrature;
+    logic [7:0] re_cos_negate;
+    logic [7:0] re_sin_negate;
+    logic [7:0] im_cos_negate;
+    logic [7:0] im_sin_negate;
 
-    in_phase   = WIDTH'(signed'(sample_product[15:0]));
-    quadrature = WIDTH'(signed'(sample_product[31:16]));
-    re_node    = '0;
-    im_node    = '0;
+    re_node = '0;
+    im_node = '0;
 
     // partial products
-    for (int j = 0; j < 13; j++) begin
-      re_node[j]      = cosine[j] ? in_phase << j : '0;
-      re_node[13 + j] = sine[j] ? quadrature << j : '0;
-      im_node[j]      = cosine[j] ? quadrature << j : '0;
-      im_node[13 + j] = sine_negated[j] ? in_phase << j : '0;
+    for (int i = 0; i < 8; i++) begin
+      re_cos_negate[i] = negative[0][i] ^ cos_sign;
+      re_sin_negate[i] = negative[1][i] ^ sin_sign;
+      im_cos_negate[i] = negative[1][i] ^ cos_sign;
+      im_sin_negate[i] = !negative[0][i] ^ sin_sign;
+
+      re_node[i]     = WIDTH'(booth_row(one[0][i], two[0][i], re_cos_negate[i], cos_magnitude)) << (2 * i);
+      re_node[8 + i] = WIDTH'(booth_row(one[1][i], two[1][i], re_sin_negate[i], sin_magnitude)) << (2 * i);
+      im_node[i]     = WIDTH'(booth_row(one[1][i], two[1][i], im_cos_negate[i], cos_magnitude)) << (2 * i);
+      im_node[8 + i] = WIDTH'(booth_row(one[0][i], two[0][i], im_sin_negate[i], sin_magnitude)) << (2 * i);
+
+      re_node[16][2 * i] = re_cos_negate[i];
+      re_node[17][2 * i] = re_sin_negate[i];
+      im_node[16][2 * i] = im_cos_negate[i];
+      im_node[17][2 * i] = im_sin_negate[i];
     end
-    re_node[26] = cosine[13] ? ~(in_phase << 13) : '0;
-    re_node[27] = sine[13] ? ~(quadrature << 13) : '0;
-    re_node[28] = WIDTH'(cosine[13]) | WIDTH'(4'd8);
-    re_node[29] = WIDTH'(sine[13]);
-    im_node[26] = cosine[13] ? ~(quadrature << 13) : '0;
-    im_node[27] = sine_negated[13] ? ~(in_phase << 13) : '0;
-    im_node[28] = WIDTH'(cosine[13]) | WIDTH'(4'd8);
-    im_node[29] = WIDTH'(sine_negated[13]);
+    re_node[18] = ROW_CONSTANT;
+    im_node[18] = ROW_CONSTANT;
 
     // three-to-two compressors
     for (int j = 0; j < ROWS - 2; j++) begin
@@ -160,9 +252,12 @@ module ddce_refine_lane #(
   logic [WIDTH-1:0] im_sum;
   logic [WIDTH-1:0] im_carry;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge re_product_clk) begin
     re_sum   <= re_node[NODES-2];
     re_carry <= re_node[NODES-1];
+  end
+
+  always_ff @(posedge im_product_clk) begin
     im_sum   <= im_node[NODES-2];
     im_carry <= im_node[NODES-1];
   end
@@ -173,23 +268,15 @@ module ddce_refine_lane #(
 
   logic [WIDTH-1:0] re_total;
   logic [WIDTH-1:0] im_total;
-  logic [31:0]      re_term;
-  logic [31:0]      im_term;
-  logic             term_valid;
-  logic             term_first;
-  logic             term_last;
+  logic [25:0]      re_term;
+  logic [25:0]      im_term;
 
   assign re_total = re_sum + re_carry;
   assign im_total = im_sum + im_carry;
 
-  always_ff @(posedge gated_clk) begin
-    re_term <= 32'(signed'(re_total[31:4]));
-    im_term <= 32'(signed'(im_total[31:4]));
-  end
-
   // Each lane keeps its own copy of the pass flags, which steer all 128
   // accumulator bits.
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge term_clk) begin
     if (reset) begin
       term_valid <= 1'b0;
     end else begin
@@ -197,9 +284,10 @@ module ddce_refine_lane #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    term_first <= sum_first;
+  always_ff @(posedge term_clk) begin
     term_last  <= sum_last;
+    re_term    <= re_total[29:4];
+    im_term    <= im_total[29:4];
   end
 
   // ====================================================================
@@ -211,18 +299,25 @@ module ddce_refine_lane #(
   logic [31:0] re_next;
   logic [31:0] im_next;
 
-  assign re_next = term_first ? re_term : re_accumulator + re_term;
-  assign im_next = term_first ? im_term : im_accumulator + im_term;
+  assign re_next = re_accumulator + 32'(signed'(re_term));
+  assign im_next = im_accumulator + 32'(signed'(im_term));
 
-  always_ff @(posedge gated_clk) begin
-    if (term_valid) begin
+  // The accumulators are cleared by the last term of each pass, not by
+  // the first, so the clear is off the adders' inputs. Every pass ends
+  // with its last term, and a reset clears them as well.
+  always_ff @(posedge accumulator_clk) begin
+    if (reset || term_last) begin
+      re_accumulator <= '0;
+      im_accumulator <= '0;
+    end else begin
       re_accumulator <= re_next;
       im_accumulator <= im_next;
-      if (term_last) begin
-        result_re <= re_next;
-        result_im <= im_next;
-      end
     end
+  end
+
+  always_ff @(posedge result_clk) begin
+    result_re <= re_next;
+    result_im <= im_next;
   end
 
 endmodule

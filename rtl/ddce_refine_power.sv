@@ -77,7 +77,38 @@ module ddce_refine_power #(
   end
 
   // ====================================================================
-  // Entry select and magnitude
+  // Lane select
+  // ====================================================================
+
+  logic        select_valid;
+  logic        select_first;
+  logic        select_last;
+  logic        select_antenna;
+  logic [1:0]  select_slot;
+  logic [9:0]  select_doppler;
+  logic [31:0] select_re;
+  logic [31:0] select_im;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= walking;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    select_first   <= pass == 3'd0 && lane == 2'd0;
+    select_last    <= pass == 3'(PASSES - 1) && lane == lane_final;
+    select_antenna <= antenna;
+    select_slot    <= slot;
+    select_doppler <= base + 10'(lane);
+    select_re      <= result_re[lane];
+    select_im      <= result_im[lane];
+  end
+
+  // ====================================================================
+  // Magnitude
   // ====================================================================
 
   logic        entry_valid;
@@ -90,31 +121,26 @@ module ddce_refine_power #(
   logic [31:0] entry_im;
   logic [30:0] entry_re_magnitude;
   logic [30:0] entry_im_magnitude;
-  logic [31:0] selected_re;
-  logic [31:0] selected_im;
-
-  assign selected_re = result_re[lane];
-  assign selected_im = result_im[lane];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       entry_valid <= 1'b0;
     end else begin
-      entry_valid <= walking;
+      entry_valid <= select_valid;
     end
   end
 
   // A lane sum stays below 2^31 in magnitude, so 31 bits hold it.
   always_ff @(posedge gated_clk) begin
-    entry_first        <= pass == 3'd0 && lane == 2'd0;
-    entry_last         <= pass == 3'(PASSES - 1) && lane == lane_final;
-    entry_antenna      <= antenna;
-    entry_slot         <= slot;
-    entry_doppler      <= base + 10'(lane);
-    entry_re           <= selected_re;
-    entry_im           <= selected_im;
-    entry_re_magnitude <= selected_re[31] ? 31'(-selected_re) : selected_re[30:0];
-    entry_im_magnitude <= selected_im[31] ? 31'(-selected_im) : selected_im[30:0];
+    entry_first        <= select_first;
+    entry_last         <= select_last;
+    entry_antenna      <= select_antenna;
+    entry_slot         <= select_slot;
+    entry_doppler      <= select_doppler;
+    entry_re           <= select_re;
+    entry_im           <= select_im;
+    entry_re_magnitude <= select_re[31] ? 31'(-select_re) : select_re[30:0];
+    entry_im_magnitude <= select_im[31] ? 31'(-select_im) : select_im[30:0];
   end
 
   // ====================================================================
@@ -247,11 +273,23 @@ module ddce_refine_power #(
   // ====================================================================
 
   // Offsets come in rising order and only a strictly larger power
-  // replaces the best, so a tie keeps the lower offset.
+  // replaces the best, so a tie keeps the lower offset. The compare
+  // drives the enable of the best-offset clock gate, not 140 enable
+  // multiplexers.
   logic [63:0] best_power;
   logic        replace;
+  logic        best_enable;
+  logic        best_clk;
 
-  assign replace = power_first || power > best_power;
+  assign replace     = power_first || power > best_power;
+  assign best_enable = pipe_en && power_valid && replace;
+
+  ddce_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (best_enable),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -261,13 +299,14 @@ module ddce_refine_power #(
     end
   end
 
+  always_ff @(posedge best_clk) begin
+    best_power   <= power;
+    done_re      <= power_re;
+    done_im      <= power_im;
+    done_doppler <= power_doppler;
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (power_valid && replace) begin
-      best_power   <= power;
-      done_re      <= power_re;
-      done_im      <= power_im;
-      done_doppler <= power_doppler;
-    end
     if (power_valid) begin
       done_antenna <= power_antenna;
       done_slot    <= power_slot;

@@ -60,24 +60,67 @@ module ddce_search_local_max (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (in_valid) begin
-      current  <= in_power;
-      previous <= current;
-      if (in_bin == 6'd0) begin
-        first_power <= in_power;
-      end
-      if (in_bin == 6'd1) begin
-        second_power <= in_power;
-      end
-      if (in_bin == 6'd63) begin
-        wrap_last        <= in_power;
-        wrap_before_last <= current;
-        wrap_first       <= first_power;
-        wrap_second      <= second_power;
-        wrap_tag         <= in_tag;
-      end
-    end
+  logic window_clk;
+  logic first_clk;
+  logic second_clk;
+  logic wrap_clk;
+  logic window_enable;
+  logic first_enable;
+  logic second_enable;
+  logic wrap_enable;
+
+  assign window_enable = pipe_en && in_valid;
+  assign first_enable  = pipe_en && in_valid && in_bin == 6'd0;
+  assign second_enable = pipe_en && in_valid && in_bin == 6'd1;
+  assign wrap_enable   = pipe_en && in_valid && in_bin == 6'd63;
+
+  ddce_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  ddce_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_enable),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  ddce_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_enable),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  ddce_clock_gate u_wrap_gate (
+    .clk         (clk),
+    .enable      (wrap_enable),
+    .test_enable (scan_en),
+    .gated_clk   (wrap_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    current  <= in_power;
+    previous <= current;
+  end
+
+  always_ff @(posedge first_clk) begin
+    first_power <= in_power;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_power <= in_power;
+  end
+
+  always_ff @(posedge wrap_clk) begin
+    wrap_last        <= in_power;
+    wrap_before_last <= current;
+    wrap_first       <= first_power;
+    wrap_second      <= second_power;
+    wrap_tag         <= in_tag;
   end
 
   // ====================================================================

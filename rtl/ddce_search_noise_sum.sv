@@ -15,6 +15,10 @@ module ddce_search_noise_sum (
 );
 
   logic gated_clk;
+  logic sum_clk;
+  logic mean_clk;
+  logic sum_enable;
+  logic mean_enable;
 
   ddce_clock_gate u_clock_gate (
     .clk         (clk),
@@ -23,28 +27,69 @@ module ddce_search_noise_sum (
     .gated_clk   (gated_clk)
   );
 
+  ddce_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  ddce_clock_gate u_mean_gate (
+    .clk         (clk),
+    .enable      (mean_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mean_clk)
+  );
+
+  // ====================================================================
+  // Cell register
+  // ====================================================================
+
+  // The window position is decoded here, a cycle ahead of the sum, to
+  // keep the compare out of the 43-bit carry path.
+  logic        cell_valid;
+  logic        cell_first;
+  logic        cell_last;
+  logic [31:0] cell_power;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      cell_valid <= 1'b0;
+    end else begin
+      cell_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    cell_first <= in_tag[4:0] == 5'd0  && in_position == 6'd0;
+    cell_last  <= in_tag[4:0] == 5'd31 && in_position == 6'd63;
+    cell_power <= in_power;
+  end
+
   // ====================================================================
   // Window sum
   // ====================================================================
 
-  logic        first_cell;
-  logic        last_cell;
   logic [42:0] sum;
   logic [42:0] sum_next;
 
-  assign first_cell = in_tag[4:0] == 5'd0  && in_position == 6'd0;
-  assign last_cell  = in_tag[4:0] == 5'd31 && in_position == 6'd63;
-  assign sum_next   = (first_cell ? 43'd0 : sum) + 43'(in_power);
+  assign sum_enable  = pipe_en && (reset || cell_valid);
+  assign mean_enable = pipe_en && (reset || (cell_valid && cell_last));
+  assign sum_next    = (cell_first ? 43'd0 : sum) + 43'(cell_power);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge sum_clk) begin
     if (reset) begin
-      sum  <= '0;
-      mean <= '0;
-    end else if (in_valid) begin
+      sum <= '0;
+    end else begin
       sum <= sum_next;
-      if (last_cell) begin
-        mean <= sum_next[42:11];
-      end
+    end
+  end
+
+  always_ff @(posedge mean_clk) begin
+    if (reset) begin
+      mean <= '0;
+    end else begin
+      mean <= sum_next[42:11];
     end
   end
 

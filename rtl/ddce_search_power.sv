@@ -18,8 +18,8 @@ module ddce_search_power (
   output logic        [5:0]  out_tag
 );
 
-  localparam int WIDTH = 40;
-  localparam int ROWS  = 21;
+  localparam int WIDTH = 38;
+  localparam int ROWS  = 40;
   localparam int NODES = 3 * ROWS - 4;
 
   logic gated_clk;
@@ -35,11 +35,15 @@ module ddce_search_power (
   // Input register
   // ====================================================================
 
-  logic               input_valid;
-  logic        [5:0]  input_position;
-  logic        [5:0]  input_tag;
-  logic signed [19:0] input_re;
-  logic signed [19:0] input_im;
+  // A negative component is kept as its ones' complement y and its sign,
+  // since x^2 = y^2 + 2y + 1.
+  logic        input_valid;
+  logic [5:0]  input_position;
+  logic [5:0]  input_tag;
+  logic        input_re_negative;
+  logic        input_im_negative;
+  logic [18:0] input_re_ones;
+  logic [18:0] input_im_ones;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -50,61 +54,52 @@ module ddce_search_power (
   end
 
   always_ff @(posedge gated_clk) begin
-    input_position <= in_position;
-    input_tag      <= in_tag;
-    input_re       <= in_re;
-    input_im       <= in_im;
+    input_position    <= in_position;
+    input_tag         <= in_tag;
+    input_re_negative <= in_re[19];
+    input_im_negative <= in_im[19];
+    input_re_ones     <= in_re[18:0] ^ {19{in_re[19]}};
+    input_im_ones     <= in_im[18:0] ^ {19{in_im[19]}};
   end
 
   // ====================================================================
   // Squares in carry-save form
   // ====================================================================
 
-  // Each square is a signed array product. The top row carries the
-  // negative weight, so it is inverted and its one is added in a row
-  // of its own.
-  logic [NODES-1:0][WIDTH-1:0] re_node;
-  logic [NODES-1:0][WIDTH-1:0] im_node;
+  // Row i of y^2 holds y_i at bit 2i and y_i y_j at bit i + j + 1 for
+  // every j above i. Bits above 37 never reach the scaled power and are
+  // dropped.
+  logic [NODES-1:0][WIDTH-1:0] node;
 
   always_comb begin
-    logic [WIDTH-1:0] re_wide;
-    logic [WIDTH-1:0] im_wide;
-
-    re_wide = WIDTH'(input_re);
-    im_wide = WIDTH'(input_im);
-    re_node = '0;
-    im_node = '0;
+    node = '0;
 
     // partial products
-    for (int j = 0; j < 19; j++) begin
-      re_node[j] = input_re[j] ? re_wide << j : '0;
-      im_node[j] = input_im[j] ? im_wide << j : '0;
+    for (int i = 0; i < 19; i++) begin
+      node[i]      = input_re_ones[i]
+                   ? ((WIDTH'(input_re_ones) >> (i + 1)) << (2 * i + 2)) | (WIDTH'(1) << (2 * i))
+                   : '0;
+      node[19 + i] = input_im_ones[i]
+                   ? ((WIDTH'(input_im_ones) >> (i + 1)) << (2 * i + 2)) | (WIDTH'(1) << (2 * i))
+                   : '0;
     end
-    re_node[19] = input_re[19] ? ~(re_wide << 19) : '0;
-    im_node[19] = input_im[19] ? ~(im_wide << 19) : '0;
-    re_node[20] = WIDTH'(input_re[19]);
-    im_node[20] = WIDTH'(input_im[19]);
+    node[38] = input_re_negative ? (WIDTH'(input_re_ones) << 1) | WIDTH'(1) : '0;
+    node[39] = input_im_negative ? (WIDTH'(input_im_ones) << 1) | WIDTH'(1) : '0;
 
     // three-to-two compressors
     for (int j = 0; j < ROWS - 2; j++) begin
-      re_node[ROWS + 2 * j]     = re_node[3 * j] ^ re_node[3 * j + 1] ^ re_node[3 * j + 2];
-      re_node[ROWS + 2 * j + 1] = ((re_node[3 * j] & re_node[3 * j + 1])
-                                  | (re_node[3 * j] & re_node[3 * j + 2])
-                                  | (re_node[3 * j + 1] & re_node[3 * j + 2])) << 1;
-      im_node[ROWS + 2 * j]     = im_node[3 * j] ^ im_node[3 * j + 1] ^ im_node[3 * j + 2];
-      im_node[ROWS + 2 * j + 1] = ((im_node[3 * j] & im_node[3 * j + 1])
-                                  | (im_node[3 * j] & im_node[3 * j + 2])
-                                  | (im_node[3 * j + 1] & im_node[3 * j + 2])) << 1;
+      node[ROWS + 2 * j]     = node[3 * j] ^ node[3 * j + 1] ^ node[3 * j + 2];
+      node[ROWS + 2 * j + 1] = ((node[3 * j] & node[3 * j + 1])
+                               | (node[3 * j] & node[3 * j + 2])
+                               | (node[3 * j + 1] & node[3 * j + 2])) << 1;
     end
   end
 
   logic             square_valid;
   logic [5:0]       square_position;
   logic [5:0]       square_tag;
-  logic [WIDTH-1:0] re_sum;
-  logic [WIDTH-1:0] re_carry;
-  logic [WIDTH-1:0] im_sum;
-  logic [WIDTH-1:0] im_carry;
+  logic [WIDTH-1:0] square_sum;
+  logic [WIDTH-1:0] square_carry;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -117,28 +112,17 @@ module ddce_search_power (
   always_ff @(posedge gated_clk) begin
     square_position <= input_position;
     square_tag      <= input_tag;
-    re_sum          <= re_node[NODES-2];
-    re_carry        <= re_node[NODES-1];
-    im_sum          <= im_node[NODES-2];
-    im_carry        <= im_node[NODES-1];
+    square_sum      <= node[NODES-2];
+    square_carry    <= node[NODES-1];
   end
 
   // ====================================================================
   // Final sum and scale
   // ====================================================================
 
-  logic [WIDTH-1:0] merge_sum;
-  logic [WIDTH-1:0] merge_carry;
-  logic [WIDTH-1:0] final_sum;
-  logic [WIDTH-1:0] final_carry;
   logic [WIDTH-1:0] power_full;
 
-  // Two compressor levels ahead of one carry chain
-  assign merge_sum   = re_sum ^ re_carry ^ im_sum;
-  assign merge_carry = ((re_sum & re_carry) | (re_sum & im_sum) | (re_carry & im_sum)) << 1;
-  assign final_sum   = merge_sum ^ merge_carry ^ im_carry;
-  assign final_carry = ((merge_sum & merge_carry) | (merge_sum & im_carry) | (merge_carry & im_carry)) << 1;
-  assign power_full  = final_sum + final_carry;
+  assign power_full = square_sum + square_carry;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin

@@ -69,14 +69,65 @@ module ddce_search_reorder (
   end
 
   // ====================================================================
+  // Access register
+  // ====================================================================
+
+  // The address is registered ahead of the row buffer, so the write
+  // select and the read select both start from a flop.
+  logic        access_write;
+  logic        access_read;
+  logic [5:0]  access_address;
+  logic [5:0]  access_bin;
+  logic [5:0]  access_tag;
+  logic [31:0] access_power;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      access_write <= 1'b0;
+      access_read  <= 1'b0;
+    end else begin
+      access_write <= in_valid;
+      access_read  <= read_active;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    access_address <= address;
+    access_bin     <= slot;
+    access_tag     <= row_tag;
+    access_power   <= in_power;
+  end
+
+  // ====================================================================
   // Row buffer
   // ====================================================================
 
-  logic [31:0] buffer [64];
+  // Each word has its own clock gate, opened by its write select, in
+  // place of 2,048 enable multiplexers.
+  logic [63:0]      word_select;
+  logic [63:0]      word_clk;
+  logic [63:0][31:0] buffer;
+  logic [31:0]      read_word;
 
-  always_ff @(posedge gated_clk) begin
-    if (in_valid) begin
-      buffer[address] <= in_power;
+  for (genvar w = 0; w < 64; w++) begin : g_word
+    assign word_select[w] = access_address == 6'(w);
+
+    ddce_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (pipe_en && access_write && word_select[w]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[w])
+    );
+
+    always_ff @(posedge word_clk[w]) begin
+      buffer[w] <= access_power;
+    end
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int w = 0; w < 64; w++) begin
+      read_word = read_word | (word_select[w] ? buffer[w] : 32'd0);
     end
   end
 
@@ -84,14 +135,14 @@ module ddce_search_reorder (
     if (reset) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= read_active;
+      out_valid <= access_read;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    out_bin   <= slot;
-    out_power <= buffer[address];
-    out_tag   <= row_tag;
+    out_bin   <= access_bin;
+    out_power <= read_word;
+    out_tag   <= access_tag;
   end
 
 endmodule

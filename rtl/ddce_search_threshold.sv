@@ -92,12 +92,29 @@ module ddce_search_threshold (
     end
   end
 
+  logic [3:0] entry_clk;
+  logic       entry_enable;
+
+  assign entry_enable = pipe_en && in_valid;
+
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    ddce_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      list_row[i]   <= in_row[i];
+      list_bin[i]   <= in_bin[i];
+      list_power[i] <= in_power[i];
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (in_valid) begin
       list_antenna <= in_antenna;
-      list_row     <= in_row;
-      list_bin     <= in_bin;
-      list_power   <= in_power;
     end
   end
 

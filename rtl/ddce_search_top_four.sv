@@ -94,11 +94,42 @@ module ddce_search_top_four (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (in_valid) begin
-      row   <= next_row;
-      bin   <= next_bin;
-      power <= next_power;
+  // Each entry has its own clock gates for the working and the
+  // completed list.
+  logic [3:0] entry_clk;
+  logic [3:0] done_entry_clk;
+  logic       finish;
+  logic       entry_enable;
+  logic       done_enable;
+
+  assign entry_enable = pipe_en && in_valid;
+  assign done_enable  = pipe_en && finish;
+
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    ddce_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    ddce_clock_gate u_done_gate (
+      .clk         (clk),
+      .enable      (done_enable),
+      .test_enable (scan_en),
+      .gated_clk   (done_entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      row[i]   <= next_row[i];
+      bin[i]   <= next_bin[i];
+      power[i] <= next_power[i];
+    end
+
+    always_ff @(posedge done_entry_clk[i]) begin
+      done_row[i]   <= row[i];
+      done_bin[i]   <= bin[i];
+      done_power[i] <= power[i];
     end
   end
 
@@ -106,24 +137,32 @@ module ddce_search_top_four (
   // Completed list
   // ====================================================================
 
+  // The completed list is copied from the working list one cycle after
+  // the row's last candidate, which keeps it off the compare's fan-out.
+  // The working list may take the next antenna's first candidate at the
+  // same edge.
+  logic finish_antenna;
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
+      finish       <= 1'b0;
       done         <= 1'b0;
       done_present <= '0;
     end else begin
-      done <= in_valid && in_last;
-      if (in_valid && in_last) begin
-        done_present <= next_present;
+      finish <= in_valid && in_last;
+      done   <= finish;
+      if (finish) begin
+        done_present <= present;
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (in_valid && in_last) begin
-      done_antenna <= in_antenna;
-      done_row     <= next_row;
-      done_bin     <= next_bin;
-      done_power   <= next_power;
+      finish_antenna <= in_antenna;
+    end
+    if (finish) begin
+      done_antenna <= finish_antenna;
     end
   end
 

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module konya_ddce #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

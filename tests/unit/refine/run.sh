@@ -3,15 +3,17 @@
 # run.sh: build and run the refinement bank unit test
 # ----------------------------------------------------------------------
 # usage: tests/unit/refine/run.sh [RTL_DIR] [LANES...]
+# BUILD_DIR moves the output folder.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${1:-$root/rtl}
 if [ $# -gt 0 ]; then shift; fi
 lanes=${*:-2 3 4}
-out=$root/build/search/refine
+build=${BUILD_DIR:-$root/build/search}
+out=$build/refine
 mkdir -p "$out"
 
-kit=$("$root/scripts/kit_sim_models.sh" "$root/build/search/kit")
+kit=$("$root/scripts/kit_sim_models.sh" "$build/kit")
 python3 "$root/tests/unit/refine/gen_refine_vectors.py" "$out"
 
 status=0

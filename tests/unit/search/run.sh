@@ -3,14 +3,16 @@
 # run.sh: build and run the path search unit test
 # ----------------------------------------------------------------------
 # usage: tests/unit/search/run.sh [RTL_DIR] [STALL_PERCENT]
+# BUILD_DIR moves the output folder.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${1:-$root/rtl}
 stall=${2:-30}
-out=$root/build/search/unit
+build=${BUILD_DIR:-$root/build/search}
+out=$build/unit
 mkdir -p "$out"
 
-kit=$("$root/scripts/kit_sim_models.sh" "$root/build/search/kit")
+kit=$("$root/scripts/kit_sim_models.sh" "$build/kit")
 python3 "$root/tests/unit/search/gen_search_vectors.py" "$out"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
