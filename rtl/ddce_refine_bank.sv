@@ -57,21 +57,46 @@ module ddce_refine_bank #(
   logic [1:0][3:0][5:0]  store_bin;
   logic [1:0][3:0][31:0] store_power;
 
-  always_ff @(posedge gated_clk) begin
+  logic                 header_clk;
+  logic [1:0][3:0]      entry_clk;
+  logic                 header_enable;
+  logic [1:0]           entry_enable;
+
+  assign header_enable = pipe_en && (list_valid || reset);
+
+  ddce_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_enable),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (reset) begin
       store_kept <= '0;
-    end else if (list_valid) begin
-      store_kept[list_antenna] <= list_kept;
+    end else begin
+      store_kept[list_antenna]   <= list_kept;
+      store_parity[list_antenna] <= frame_parity;
+      store_scale[list_antenna]  <= pilot_scale;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (list_valid) begin
-      store_parity[list_antenna] <= frame_parity;
-      store_scale[list_antenna]  <= pilot_scale;
-      store_row[list_antenna]    <= list_row;
-      store_bin[list_antenna]    <= list_bin;
-      store_power[list_antenna]  <= list_power;
+  for (genvar a = 0; a < 2; a++) begin : g_store
+    assign entry_enable[a] = pipe_en && list_valid && list_antenna == 1'(a);
+
+    for (genvar i = 0; i < 4; i++) begin : g_entry
+      ddce_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_enable[a]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk[a][i])
+      );
+
+      always_ff @(posedge entry_clk[a][i]) begin
+        store_row[a][i]   <= list_row[i];
+        store_bin[a][i]   <= list_bin[i];
+        store_power[a][i] <= list_power[i];
+      end
     end
   end
 
@@ -183,6 +208,8 @@ module ddce_refine_bank #(
   assign {response_first, response_last, response_pass, response_antenna, response_slot} = ref_rsp_tag;
   assign response_bin = store_bin[response_antenna][response_slot];
 
+  // Each stage of the response pipeline loads only behind a valid
+  // sample, so every stage has its own clock gate.
   logic [5:0]       control_valid;
   logic [5:0]       control_first;
   logic [5:0]       control_last;
@@ -190,22 +217,48 @@ module ddce_refine_bank #(
   logic [5:0]       control_antenna;
   logic [5:0][1:0]  control_slot;
   logic [5:0][9:0]  control_base;
+  logic [5:0]       stage_valid;
+  logic [5:0]       stage_clk;
+  logic [5:0]       stage_enable;
+
+  assign stage_valid  = {control_valid[4:0], ref_rsp_valid};
+  assign stage_enable = {6{pipe_en}} & stage_valid;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       control_valid <= '0;
     end else begin
-      control_valid <= {control_valid[4:0], ref_rsp_valid};
+      control_valid <= stage_valid;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    control_first   <= {control_first[4:0], response_first};
-    control_last    <= {control_last[4:0], response_last};
-    control_pass    <= {control_pass[4:0], response_pass};
-    control_antenna <= {control_antenna[4:0], response_antenna};
-    control_slot    <= {control_slot[4:0], response_slot};
-    control_base    <= {control_base[4:0], {response_bin, 4'd0} + 10'(response_pass * LANES) - 10'd8};
+  for (genvar s = 0; s < 6; s++) begin : g_stage
+    ddce_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_enable[s]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[s])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
+    control_first[0]   <= response_first;
+    control_last[0]    <= response_last;
+    control_pass[0]    <= response_pass;
+    control_antenna[0] <= response_antenna;
+    control_slot[0]    <= response_slot;
+    control_base[0]    <= {response_bin, 4'd0} + 10'(response_pass * LANES) - 10'd8;
+  end
+
+  for (genvar s = 1; s < 6; s++) begin : g_control
+    always_ff @(posedge stage_clk[s]) begin
+      control_first[s]   <= control_first[s - 1];
+      control_last[s]    <= control_last[s - 1];
+      control_pass[s]    <= control_pass[s - 1];
+      control_antenna[s] <= control_antenna[s - 1];
+      control_slot[s]    <= control_slot[s - 1];
+      control_base[s]    <= control_base[s - 1];
+    end
   end
 
   // ====================================================================
@@ -220,8 +273,11 @@ module ddce_refine_bank #(
   logic [1:0][7:0] digit_two;
   logic [1:0][7:0] digit_negative;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     sample_delayed <= ref_rsp_data;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
     sample_aligned <= sample_delayed;
   end
 
@@ -386,7 +442,19 @@ module ddce_refine_bank #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  logic record_clk;
+  logic record_enable;
+
+  assign record_enable = pipe_en && walk_emit;
+
+  ddce_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_enable),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (!walk_kept) begin
       record_data <= {walk_antenna, 63'd0};
     end else begin

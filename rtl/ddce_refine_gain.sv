@@ -21,7 +21,23 @@ module ddce_refine_gain (
   output logic [15:0] out_power
 );
 
-  logic gated_clk;
+  // ====================================================================
+  // Clock gates
+  // ====================================================================
+
+  logic       gated_clk;
+  logic [2:0] input_clk;
+  logic [2:0] round_clk;
+  logic       out_clk;
+  logic       input_valid;
+  logic       round_valid;
+  logic       input_enable;
+  logic       round_enable;
+  logic       out_enable;
+
+  assign input_enable = pipe_en && in_valid;
+  assign round_enable = pipe_en && input_valid;
+  assign out_enable   = pipe_en && round_valid;
 
   ddce_clock_gate u_clock_gate (
     .clk         (clk),
@@ -30,13 +46,35 @@ module ddce_refine_gain (
     .gated_clk   (gated_clk)
   );
 
+  for (genvar g = 0; g < 3; g++) begin : g_gate
+    ddce_clock_gate u_input_gate (
+      .clk         (clk),
+      .enable      (input_enable),
+      .test_enable (scan_en),
+      .gated_clk   (input_clk[g])
+    );
+
+    ddce_clock_gate u_round_gate (
+      .clk         (clk),
+      .enable      (round_enable),
+      .test_enable (scan_en),
+      .gated_clk   (round_clk[g])
+    );
+  end
+
+  ddce_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_enable),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
   // ====================================================================
   // Input register
   // ====================================================================
 
   // The scale and the cell power come through the list store's read
   // multiplexer, so they are registered before the rounding add.
-  logic        input_valid;
   logic [9:0]  input_doppler;
   logic [4:0]  input_scale;
   logic [31:0] input_re;
@@ -52,20 +90,25 @@ module ddce_refine_gain (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge input_clk[0]) begin
     input_doppler <= in_doppler;
     input_scale   <= in_scale;
     input_re      <= in_re;
-    input_im      <= in_im;
-    input_power   <= in_power;
-    half_step     <= in_scale == 5'd0 ? 33'd0 : 33'd1 << (in_scale - 5'd1);
+  end
+
+  always_ff @(posedge input_clk[1]) begin
+    input_im  <= in_im;
+    half_step <= in_scale == 5'd0 ? 33'd0 : 33'd1 << (in_scale - 5'd1);
+  end
+
+  always_ff @(posedge input_clk[2]) begin
+    input_power <= in_power;
   end
 
   // ====================================================================
   // Rounding and exponent
   // ====================================================================
 
-  logic               round_valid;
   logic [9:0]         round_doppler;
   logic [4:0]         round_scale;
   logic signed [32:0] round_re;
@@ -91,13 +134,19 @@ module ddce_refine_gain (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    round_doppler  <= input_doppler;
-    round_scale    <= input_scale;
-    round_re       <= 33'(signed'(input_re)) + signed'(half_step);
+  always_ff @(posedge round_clk[0]) begin
+    round_doppler <= input_doppler;
+    round_scale   <= input_scale;
+    round_re      <= 33'(signed'(input_re)) + signed'(half_step);
+  end
+
+  always_ff @(posedge round_clk[1]) begin
     round_im       <= 33'(signed'(input_im)) + signed'(half_step);
-    round_power    <= input_power;
     round_exponent <= top_bit > 5'd10 ? top_bit - 5'd10 : 5'd0;
+  end
+
+  always_ff @(posedge round_clk[2]) begin
+    round_power <= input_power;
   end
 
   // ====================================================================
@@ -122,24 +171,22 @@ module ddce_refine_gain (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (round_valid) begin
-      out_doppler <= round_doppler;
-      out_power   <= {round_exponent, mantissa[10:0]};
-      if (shifted_re > 33'sd32767) begin
-        out_re <= 16'h7FFF;
-      end else if (shifted_re < -33'sd32768) begin
-        out_re <= 16'h8000;
-      end else begin
-        out_re <= shifted_re[15:0];
-      end
-      if (shifted_im > 33'sd32767) begin
-        out_im <= 16'h7FFF;
-      end else if (shifted_im < -33'sd32768) begin
-        out_im <= 16'h8000;
-      end else begin
-        out_im <= shifted_im[15:0];
-      end
+  always_ff @(posedge out_clk) begin
+    out_doppler <= round_doppler;
+    out_power   <= {round_exponent, mantissa[10:0]};
+    if (shifted_re > 33'sd32767) begin
+      out_re <= 16'h7FFF;
+    end else if (shifted_re < -33'sd32768) begin
+      out_re <= 16'h8000;
+    end else begin
+      out_re <= shifted_re[15:0];
+    end
+    if (shifted_im > 33'sd32767) begin
+      out_im <= 16'h7FFF;
+    end else if (shifted_im < -33'sd32768) begin
+      out_im <= 16'h8000;
+    end else begin
+      out_im <= shifted_im[15:0];
     end
   end
 

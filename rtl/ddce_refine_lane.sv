@@ -114,15 +114,20 @@ module ddce_refine_lane #(
 
   // The broadcast sample arrives already Booth-recoded and is
   // registered here again, so that its route to every lane ends in a
-  // flop.
-  logic [1:0][7:0] one;
-  logic [1:0][7:0] two;
-  logic [1:0][7:0] negative;
+  // flop. Each digit is registered once for each of the two products
+  // that use it, which halves the load on the row selects. The copy for
+  // the imaginary product is stored inverted so that synthesis does not
+  // merge the two copies back into one.
+  logic [1:0][7:0] re_one;
+  logic [1:0][7:0] re_two;
+  logic [1:0][7:0] im_one_n;
+  logic [1:0][7:0] im_two_n;
 
   always_ff @(posedge digit_clk) begin
-    one      <= digit_one;
-    two      <= digit_two;
-    negative <= digit_negative;
+    re_one   <= digit_one;
+    re_two   <= digit_two;
+    im_one_n <= ~digit_one;
+    im_two_n <= ~digit_two;
   end
 
   // ====================================================================
@@ -161,10 +166,14 @@ module ddce_refine_lane #(
 
   logic [12:0] sin_table;
   logic [12:0] cos_table;
-  logic [12:0] sin_magnitude;
-  logic [12:0] cos_magnitude;
-  logic        sin_sign;
-  logic        cos_sign;
+  logic [12:0] re_sin_magnitude;
+  logic [12:0] re_cos_magnitude;
+  logic [12:0] im_sin_magnitude_n;
+  logic [12:0] im_cos_magnitude_n;
+  logic [7:0]  re_cos_negate;
+  logic [7:0]  re_sin_negate;
+  logic [7:0]  im_cos_negate;
+  logic [7:0]  im_sin_negate;
 
   ddce_phasor_rom u_sin_rom (
     .index (sin_index),
@@ -176,11 +185,17 @@ module ddce_refine_lane #(
     .value (cos_table)
   );
 
+  // The digit sign and the phasor sign together decide the negation of
+  // a row, and they are combined ahead of the register.
   always_ff @(posedge table_clk) begin
-    sin_magnitude <= sin_table;
-    cos_magnitude <= cos_table;
-    sin_sign      <= sin_negative;
-    cos_sign      <= cos_negative;
+    re_sin_magnitude <= sin_table;
+    re_cos_magnitude <= cos_table;
+    im_sin_magnitude_n <= ~sin_table;
+    im_cos_magnitude_n <= ~cos_table;
+    re_cos_negate    <= digit_negative[0] ^ {8{cos_negative}};
+    re_sin_negate    <= digit_negative[1] ^ {8{sin_negative}};
+    im_cos_negate    <= digit_negative[1] ^ {8{cos_negative}};
+    im_sin_negate    <= ~digit_negative[0] ^ {8{sin_negative}};
   end
 
   // ====================================================================
@@ -188,9 +203,8 @@ module ddce_refine_lane #(
   // ====================================================================
 
   // re = I cos + Q sin + 8 and im = Q cos - I sin + 8. Each Booth digit
-  // of the sample picks 0, 1 or 2 times a phasor magnitude; the digit
-  // sign and the phasor sign together decide the negation, whose one
-  // is added in rows 16 and 17.
+  // of the sample picks 0, 1 or 2 times a phasor magnitude, and the one
+  // of each negated row is added in rows 16 and 17.
   function automatic logic [14:0] booth_row(
     input logic        one_row,
     input logic        two_row,
@@ -206,25 +220,15 @@ module ddce_refine_lane #(
   logic [NODES-1:0][WIDTH-1:0] im_node;
 
   always_comb begin
-    logic [7:0] re_cos_negate;
-    logic [7:0] re_sin_negate;
-    logic [7:0] im_cos_negate;
-    logic [7:0] im_sin_negate;
-
     re_node = '0;
     im_node = '0;
 
     // partial products
     for (int i = 0; i < 8; i++) begin
-      re_cos_negate[i] = negative[0][i] ^ cos_sign;
-      re_sin_negate[i] = negative[1][i] ^ sin_sign;
-      im_cos_negate[i] = negative[1][i] ^ cos_sign;
-      im_sin_negate[i] = !negative[0][i] ^ sin_sign;
-
-      re_node[i]     = WIDTH'(booth_row(one[0][i], two[0][i], re_cos_negate[i], cos_magnitude)) << (2 * i);
-      re_node[8 + i] = WIDTH'(booth_row(one[1][i], two[1][i], re_sin_negate[i], sin_magnitude)) << (2 * i);
-      im_node[i]     = WIDTH'(booth_row(one[1][i], two[1][i], im_cos_negate[i], cos_magnitude)) << (2 * i);
-      im_node[8 + i] = WIDTH'(booth_row(one[0][i], two[0][i], im_sin_negate[i], sin_magnitude)) << (2 * i);
+      re_node[i]     = WIDTH'(booth_row(re_one[0][i], re_two[0][i], re_cos_negate[i], re_cos_magnitude)) << (2 * i);
+      re_node[8 + i] = WIDTH'(booth_row(re_one[1][i], re_two[1][i], re_sin_negate[i], re_sin_magnitude)) << (2 * i);
+      im_node[i]     = WIDTH'(booth_row(!im_one_n[1][i], !im_two_n[1][i], im_cos_negate[i], ~im_cos_magnitude_n)) << (2 * i);
+      im_node[8 + i] = WIDTH'(booth_row(!im_one_n[0][i], !im_two_n[0][i], im_sin_negate[i], ~im_sin_magnitude_n)) << (2 * i);
 
       re_node[16][2 * i] = re_cos_negate[i];
       re_node[17][2 * i] = re_sin_negate[i];

@@ -24,12 +24,49 @@ module ddce_refine_power #(
   output logic [9:0]              done_doppler
 );
 
-  localparam int PASSES = (16 + LANES - 1) / LANES;
-  localparam int WIDTH  = 64;
-  localparam int ROWS   = 62;
-  localparam int NODES  = 3 * ROWS - 4;
+  localparam int PASSES     = (16 + LANES - 1) / LANES;
+  localparam int WIDTH      = 64;
+  localparam int ROWS       = 31;
+  localparam int KEPT_ROWS  = 7;
+  localparam int FIRST_STEP = ROWS - KEPT_ROWS;
+  localparam int ROW_NODES  = ROWS + 2 * FIRST_STEP;
+  localparam int SUM_ROWS   = KEPT_ROWS + 2;
+  localparam int SUM_NODES  = 3 * SUM_ROWS - 4;
 
-  logic gated_clk;
+  // ====================================================================
+  // Clock gates
+  // ====================================================================
+
+  logic                 gated_clk;
+  logic                 select_clk;
+  logic                 magnitude_clk;
+  logic [KEPT_ROWS-1:0] rows_clk;
+  logic [1:0]           square_clk;
+  logic [1:0]           half_clk;
+  logic                 power_clk;
+  logic [2:0]           best_clk;
+  logic                 walking;
+  logic                 select_valid;
+  logic                 entry_valid;
+  logic                 rows_valid;
+  logic                 square_valid;
+  logic                 square_pair;
+  logic                 half_valid;
+  logic                 replace;
+  logic                 select_enable;
+  logic                 magnitude_enable;
+  logic                 rows_enable;
+  logic                 square_enable;
+  logic                 half_enable;
+  logic                 power_enable;
+  logic                 best_enable;
+
+  assign select_enable    = pipe_en && walking;
+  assign magnitude_enable = pipe_en && select_valid;
+  assign rows_enable      = pipe_en && entry_valid;
+  assign square_enable    = pipe_en && rows_valid;
+  assign half_enable      = pipe_en && square_valid && square_pair;
+  assign power_enable     = pipe_en && half_valid;
 
   ddce_clock_gate u_clock_gate (
     .clk         (clk),
@@ -38,14 +75,70 @@ module ddce_refine_power #(
     .gated_clk   (gated_clk)
   );
 
+  ddce_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_enable),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  ddce_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (magnitude_enable),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  for (genvar r = 0; r < KEPT_ROWS; r++) begin : g_rows_gate
+    ddce_clock_gate u_rows_gate (
+      .clk         (clk),
+      .enable      (rows_enable),
+      .test_enable (scan_en),
+      .gated_clk   (rows_clk[r])
+    );
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_pair_gate
+    ddce_clock_gate u_square_gate (
+      .clk         (clk),
+      .enable      (square_enable),
+      .test_enable (scan_en),
+      .gated_clk   (square_clk[h])
+    );
+
+    ddce_clock_gate u_half_gate (
+      .clk         (clk),
+      .enable      (half_enable),
+      .test_enable (scan_en),
+      .gated_clk   (half_clk[h])
+    );
+  end
+
+  ddce_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (power_enable),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  for (genvar b = 0; b < 3; b++) begin : g_best_gate
+    ddce_clock_gate u_best_gate (
+      .clk         (clk),
+      .enable      (best_enable),
+      .test_enable (scan_en),
+      .gated_clk   (best_clk[b])
+    );
+  end
+
   // ====================================================================
   // Lane walk
   // ====================================================================
 
-  // The lane results stay in their registers for a whole pass, so the
-  // lanes are taken one per cycle. Offsets past 15 in the last pass are
-  // skipped.
-  logic       walking;
+  // One lane result every two cycles, real part first. The lane results
+  // and the path registers below hold for a whole pass, so the best
+  // stage reads them again instead of carrying them down the pipeline.
+  // Offsets past 15 in the last pass are skipped.
+  logic       imaginary;
   logic [1:0] lane;
   logic [1:0] lane_final;
   logic [2:0] pass;
@@ -55,14 +148,19 @@ module ddce_refine_power #(
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      walking <= 1'b0;
-      lane    <= '0;
+      walking   <= 1'b0;
+      imaginary <= 1'b0;
+      lane      <= '0;
     end else if (load) begin
-      walking <= 1'b1;
-      lane    <= '0;
+      walking   <= 1'b1;
+      imaginary <= 1'b0;
+      lane      <= '0;
     end else if (walking) begin
-      walking <= lane != lane_final;
-      lane    <= lane + 2'd1;
+      walking   <= !(imaginary && lane == lane_final);
+      imaginary <= !imaginary;
+      if (imaginary) begin
+        lane <= lane + 2'd1;
+      end
     end
   end
 
@@ -77,176 +175,175 @@ module ddce_refine_power #(
   end
 
   // ====================================================================
-  // Lane select
+  // Operand select
   // ====================================================================
 
-  logic        select_valid;
+  logic        select_imaginary;
   logic        select_first;
   logic        select_last;
-  logic        select_antenna;
-  logic [1:0]  select_slot;
-  logic [9:0]  select_doppler;
-  logic [31:0] select_re;
-  logic [31:0] select_im;
+  logic [1:0]  select_lane;
+  logic [31:0] select_operand;
 
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      select_valid <= 1'b0;
-    end else begin
-      select_valid <= walking;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    select_first   <= pass == 3'd0 && lane == 2'd0;
-    select_last    <= pass == 3'(PASSES - 1) && lane == lane_final;
-    select_antenna <= antenna;
-    select_slot    <= slot;
-    select_doppler <= base + 10'(lane);
-    select_re      <= result_re[lane];
-    select_im      <= result_im[lane];
+  always_ff @(posedge select_clk) begin
+    select_imaginary <= imaginary;
+    select_first     <= pass == 3'd0 && lane == 2'd0;
+    select_last      <= pass == 3'(PASSES - 1) && lane == lane_final;
+    select_lane      <= lane;
+    select_operand   <= imaginary ? result_im[lane] : result_re[lane];
   end
 
   // ====================================================================
   // Magnitude
   // ====================================================================
 
-  logic        entry_valid;
+  logic        entry_imaginary;
   logic        entry_first;
   logic        entry_last;
-  logic        entry_antenna;
-  logic [1:0]  entry_slot;
-  logic [9:0]  entry_doppler;
-  logic [31:0] entry_re;
-  logic [31:0] entry_im;
-  logic [30:0] entry_re_magnitude;
-  logic [30:0] entry_im_magnitude;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      entry_valid <= 1'b0;
-    end else begin
-      entry_valid <= select_valid;
-    end
-  end
+  logic [1:0]  entry_lane;
+  logic [30:0] entry_magnitude;
 
   // A lane sum stays below 2^31 in magnitude, so 31 bits hold it.
-  always_ff @(posedge gated_clk) begin
-    entry_first        <= select_first;
-    entry_last         <= select_last;
-    entry_antenna      <= select_antenna;
-    entry_slot         <= select_slot;
-    entry_doppler      <= select_doppler;
-    entry_re           <= select_re;
-    entry_im           <= select_im;
-    entry_re_magnitude <= select_re[31] ? 31'(-select_re) : select_re[30:0];
-    entry_im_magnitude <= select_im[31] ? 31'(-select_im) : select_im[30:0];
+  always_ff @(posedge magnitude_clk) begin
+    entry_imaginary <= select_imaginary;
+    entry_first     <= select_first;
+    entry_last      <= select_last;
+    entry_lane      <= select_lane;
+    entry_magnitude <= select_operand[31] ? 31'(-select_operand) : select_operand[30:0];
   end
 
   // ====================================================================
-  // Squares in carry-save form
+  // Square rows
   // ====================================================================
 
-  // Row i of a square holds a_i at bit 2i and a_i a_j at bit i + j + 1
-  // for every j above i, which halves the partial products.
-  logic [NODES-1:0][WIDTH-1:0] node;
+  // Row i of the square holds a_i at bit 2i and a_i a_j at bit i + j + 1
+  // for every j above i, which halves the partial products. The first
+  // compressors run here, and the rows left are registered.
+  logic [ROW_NODES-1:0][WIDTH-1:0] row_node;
 
   always_comb begin
-    node = '0;
+    row_node = '0;
 
     // partial products
-    for (int i = 0; i < 31; i++) begin
-      node[i]      = entry_re_magnitude[i]
-                   ? ((WIDTH'(entry_re_magnitude) >> (i + 1)) << (2 * i + 2)) | (WIDTH'(1) << (2 * i))
-                   : '0;
-      node[31 + i] = entry_im_magnitude[i]
-                   ? ((WIDTH'(entry_im_magnitude) >> (i + 1)) << (2 * i + 2)) | (WIDTH'(1) << (2 * i))
-                   : '0;
+    for (int i = 0; i < ROWS; i++) begin
+      row_node[i] = entry_magnitude[i]
+                  ? ((WIDTH'(entry_magnitude) >> (i + 1)) << (2 * i + 2)) | (WIDTH'(1) << (2 * i))
+                  : '0;
     end
 
     // three-to-two compressors
-    for (int j = 0; j < ROWS - 2; j++) begin
-      node[ROWS + 2 * j]     = node[3 * j] ^ node[3 * j + 1] ^ node[3 * j + 2];
-      node[ROWS + 2 * j + 1] = ((node[3 * j] & node[3 * j + 1])
-                               | (node[3 * j] & node[3 * j + 2])
-                               | (node[3 * j + 1] & node[3 * j + 2])) << 1;
+    for (int j = 0; j < FIRST_STEP; j++) begin
+      row_node[ROWS + 2 * j]     = row_node[3 * j] ^ row_node[3 * j + 1] ^ row_node[3 * j + 2];
+      row_node[ROWS + 2 * j + 1] = ((row_node[3 * j] & row_node[3 * j + 1])
+                                   | (row_node[3 * j] & row_node[3 * j + 2])
+                                   | (row_node[3 * j + 1] & row_node[3 * j + 2])) << 1;
     end
+  end
+
+  logic                            rows_imaginary;
+  logic                            rows_first;
+  logic                            rows_last;
+  logic [1:0]                      rows_lane;
+  logic [KEPT_ROWS-1:0][WIDTH-1:0] rows;
+
+  always_ff @(posedge rows_clk[0]) begin
+    rows_imaginary <= entry_imaginary;
+    rows_first     <= entry_first;
+    rows_last      <= entry_last;
+    rows_lane      <= entry_lane;
+  end
+
+  for (genvar r = 0; r < KEPT_ROWS; r++) begin : g_rows
+    always_ff @(posedge rows_clk[r]) begin
+      rows[r] <= row_node[3 * FIRST_STEP + r];
+    end
+  end
+
+  // ====================================================================
+  // Pair sum in carry-save form
+  // ====================================================================
+
+  // The real square is held in carry-save form and joins the tree of
+  // the imaginary square in the next cycle, so one final add serves
+  // both.
+  logic [SUM_NODES-1:0][WIDTH-1:0] sum_node;
+  logic [WIDTH-1:0]                square_sum;
+  logic [WIDTH-1:0]                square_carry;
+
+  always_comb begin
+    sum_node = '0;
+
+    sum_node[0] = rows_imaginary ? square_sum : '0;
+    sum_node[1] = rows_imaginary ? square_carry : '0;
+    for (int r = 0; r < KEPT_ROWS; r++) begin
+      sum_node[2 + r] = rows[r];
+    end
+
+    // three-to-two compressors
+    for (int j = 0; j < SUM_ROWS - 2; j++) begin
+      sum_node[SUM_ROWS + 2 * j]     = sum_node[3 * j] ^ sum_node[3 * j + 1] ^ sum_node[3 * j + 2];
+      sum_node[SUM_ROWS + 2 * j + 1] = ((sum_node[3 * j] & sum_node[3 * j + 1])
+                                       | (sum_node[3 * j] & sum_node[3 * j + 2])
+                                       | (sum_node[3 * j + 1] & sum_node[3 * j + 2])) << 1;
+    end
+  end
+
+  logic       square_first;
+  logic       square_last;
+  logic [1:0] square_lane;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+      entry_valid  <= 1'b0;
+      rows_valid   <= 1'b0;
+      square_valid <= 1'b0;
+      half_valid   <= 1'b0;
+    end else begin
+      select_valid <= walking;
+      entry_valid  <= select_valid;
+      rows_valid   <= entry_valid;
+      square_valid <= rows_valid;
+      half_valid   <= square_valid && square_pair;
+    end
+  end
+
+  always_ff @(posedge square_clk[0]) begin
+    square_pair  <= rows_imaginary;
+    square_first <= rows_first;
+    square_last  <= rows_last;
+    square_lane  <= rows_lane;
+    square_sum   <= sum_node[SUM_NODES-2];
+  end
+
+  always_ff @(posedge square_clk[1]) begin
+    square_carry <= sum_node[SUM_NODES-1];
   end
 
   // ====================================================================
   // Power, two stages of 32-bit add
   // ====================================================================
 
-  logic              square_valid;
-  logic              square_first;
-  logic              square_last;
-  logic              square_antenna;
-  logic [1:0]        square_slot;
-  logic [9:0]        square_doppler;
-  logic [31:0]       square_re;
-  logic [31:0]       square_im;
-  logic [WIDTH-1:0]  square_sum;
-  logic [WIDTH-1:0]  square_carry;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      square_valid <= 1'b0;
-    end else begin
-      square_valid <= entry_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    square_first   <= entry_first;
-    square_last    <= entry_last;
-    square_antenna <= entry_antenna;
-    square_slot    <= entry_slot;
-    square_doppler <= entry_doppler;
-    square_re      <= entry_re;
-    square_im      <= entry_im;
-    square_sum     <= node[NODES-2];
-    square_carry   <= node[NODES-1];
-  end
-
-  logic        half_valid;
   logic        half_first;
   logic        half_last;
-  logic        half_antenna;
-  logic [1:0]  half_slot;
-  logic [9:0]  half_doppler;
-  logic [31:0] half_re;
-  logic [31:0] half_im;
+  logic [1:0]  half_lane;
   logic [32:0] half_low;
   logic [31:0] half_high;
 
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      half_valid <= 1'b0;
-    end else begin
-      half_valid <= square_valid;
-    end
+  always_ff @(posedge half_clk[0]) begin
+    half_first <= square_first;
+    half_last  <= square_last;
+    half_lane  <= square_lane;
+    half_low   <= 33'(square_sum[31:0]) + 33'(square_carry[31:0]);
   end
 
-  always_ff @(posedge gated_clk) begin
-    half_first   <= square_first;
-    half_last    <= square_last;
-    half_antenna <= square_antenna;
-    half_slot    <= square_slot;
-    half_doppler <= square_doppler;
-    half_re      <= square_re;
-    half_im      <= square_im;
-    half_low     <= 33'(square_sum[31:0]) + 33'(square_carry[31:0]);
-    half_high    <= square_sum[63:32] + square_carry[63:32];
+  always_ff @(posedge half_clk[1]) begin
+    half_high <= square_sum[63:32] + square_carry[63:32];
   end
 
   logic        power_valid;
   logic        power_first;
   logic        power_last;
-  logic        power_antenna;
-  logic [1:0]  power_slot;
-  logic [9:0]  power_doppler;
-  logic [31:0] power_re;
-  logic [31:0] power_im;
+  logic [1:0]  power_lane;
   logic [63:0] power;
 
   always_ff @(posedge gated_clk) begin
@@ -257,15 +354,11 @@ module ddce_refine_power #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    power_first   <= half_first;
-    power_last    <= half_last;
-    power_antenna <= half_antenna;
-    power_slot    <= half_slot;
-    power_doppler <= half_doppler;
-    power_re      <= half_re;
-    power_im      <= half_im;
-    power         <= {half_high + 32'(half_low[32]), half_low[31:0]};
+  always_ff @(posedge power_clk) begin
+    power_first <= half_first;
+    power_last  <= half_last;
+    power_lane  <= half_lane;
+    power       <= {half_high + 32'(half_low[32]), half_low[31:0]};
   end
 
   // ====================================================================
@@ -274,22 +367,12 @@ module ddce_refine_power #(
 
   // Offsets come in rising order and only a strictly larger power
   // replaces the best, so a tie keeps the lower offset. The compare
-  // drives the enable of the best-offset clock gate, not 140 enable
+  // drives the enable of the best-offset clock gates, not 140 enable
   // multiplexers.
   logic [63:0] best_power;
-  logic        replace;
-  logic        best_enable;
-  logic        best_clk;
 
   assign replace     = power_first || power > best_power;
   assign best_enable = pipe_en && power_valid && replace;
-
-  ddce_clock_gate u_best_gate (
-    .clk         (clk),
-    .enable      (best_enable),
-    .test_enable (scan_en),
-    .gated_clk   (best_clk)
-  );
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -299,17 +382,23 @@ module ddce_refine_power #(
     end
   end
 
-  always_ff @(posedge best_clk) begin
-    best_power   <= power;
-    done_re      <= power_re;
-    done_im      <= power_im;
-    done_doppler <= power_doppler;
+  always_ff @(posedge best_clk[0]) begin
+    best_power <= power;
+  end
+
+  always_ff @(posedge best_clk[1]) begin
+    done_re      <= result_re[power_lane];
+    done_doppler <= base + 10'(power_lane);
+  end
+
+  always_ff @(posedge best_clk[2]) begin
+    done_im <= result_im[power_lane];
   end
 
   always_ff @(posedge gated_clk) begin
-    if (power_valid) begin
-      done_antenna <= power_antenna;
-      done_slot    <= power_slot;
+    if (power_valid && power_last) begin
+      done_antenna <= antenna;
+      done_slot    <= slot;
     end
   end
 

@@ -46,7 +46,7 @@ module ddce_search_noise_sum (
   // ====================================================================
 
   // The window position is decoded here, a cycle ahead of the sum, to
-  // keep the compare out of the 43-bit carry path.
+  // keep the compare out of the carry path.
   logic        cell_valid;
   logic        cell_first;
   logic        cell_last;
@@ -70,18 +70,41 @@ module ddce_search_noise_sum (
   // Window sum
   // ====================================================================
 
-  logic [42:0] sum;
-  logic [42:0] sum_next;
+  // The sum is kept as a 24-bit low part, its carry and a 19-bit high
+  // part, so the carry reaches the high part one cycle late. The mean
+  // is taken in the cycle after the window's last cell, when the last
+  // carry is added.
+  logic [23:0] low;
+  logic        low_carry;
+  logic [18:0] high;
+  logic [24:0] low_next;
+  logic [18:0] high_next;
+  logic [18:0] high_total;
+  logic        closing;
 
   assign sum_enable  = pipe_en && (reset || cell_valid);
-  assign mean_enable = pipe_en && (reset || (cell_valid && cell_last));
-  assign sum_next    = (cell_first ? 43'd0 : sum) + 43'(cell_power);
+  assign mean_enable = pipe_en && (reset || closing);
+  assign low_next    = 25'(cell_first ? 24'd0 : low) + 25'(cell_power[23:0]);
+  assign high_next   = (cell_first ? 19'd0 : high + 19'(low_carry)) + 19'(cell_power[31:24]);
+  assign high_total  = high + 19'(low_carry);
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      closing <= 1'b0;
+    end else begin
+      closing <= cell_valid && cell_last;
+    end
+  end
 
   always_ff @(posedge sum_clk) begin
     if (reset) begin
-      sum <= '0;
+      low       <= '0;
+      low_carry <= 1'b0;
+      high      <= '0;
     end else begin
-      sum <= sum_next;
+      low       <= low_next[23:0];
+      low_carry <= low_next[24];
+      high      <= high_next;
     end
   end
 
@@ -89,7 +112,7 @@ module ddce_search_noise_sum (
     if (reset) begin
       mean <= '0;
     end else begin
-      mean <= sum_next[42:11];
+      mean <= {high_total, low[23:11]};
     end
   end
 

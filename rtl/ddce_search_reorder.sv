@@ -72,11 +72,11 @@ module ddce_search_reorder (
   // Access register
   // ====================================================================
 
-  // The address is registered ahead of the row buffer, so the write
-  // select and the read select both start from a flop.
+  // The address is decoded ahead of the row buffer, so the write select
+  // and the read select both start from a flop.
   logic        access_write;
   logic        access_read;
-  logic [5:0]  access_address;
+  logic [63:0] access_select;
   logic [5:0]  access_bin;
   logic [5:0]  access_tag;
   logic [31:0] access_power;
@@ -91,8 +91,22 @@ module ddce_search_reorder (
     end
   end
 
+  logic select_clk;
+
+  ddce_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (pipe_en),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    for (int w = 0; w < 64; w++) begin
+      access_select[w] <= address == 6'(w);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    access_address <= address;
     access_bin     <= slot;
     access_tag     <= row_tag;
     access_power   <= in_power;
@@ -110,7 +124,7 @@ module ddce_search_reorder (
   logic [31:0]      read_word;
 
   for (genvar w = 0; w < 64; w++) begin : g_word
-    assign word_select[w] = access_address == 6'(w);
+    assign word_select[w] = access_select[w];
 
     ddce_clock_gate u_word_gate (
       .clk         (clk),

@@ -41,10 +41,12 @@ module ddce_search_threshold (
   // ====================================================================
 
   // The mean and the factor hold for many cycles before a list is
-  // complete, so the product runs continuously over two stages.
+  // complete, so the product runs continuously over three stages.
   logic [NODES-1:0][39:0] node;
   logic [39:0]            limit_sum;
   logic [39:0]            limit_carry;
+  logic [20:0]            limit_low;
+  logic [19:0]            limit_high;
   logic [39:0]            limit;
 
   always_comb begin
@@ -63,7 +65,9 @@ module ddce_search_threshold (
   always_ff @(posedge gated_clk) begin
     limit_sum   <= node[NODES-2];
     limit_carry <= node[NODES-1];
-    limit       <= limit_sum + limit_carry;
+    limit_low   <= 21'(limit_sum[19:0]) + 21'(limit_carry[19:0]);
+    limit_high  <= limit_sum[39:20] + limit_carry[39:20];
+    limit       <= {limit_high + 20'(limit_low[20]), limit_low[19:0]};
   end
 
   // ====================================================================

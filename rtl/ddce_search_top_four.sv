@@ -32,50 +32,110 @@ module ddce_search_top_four (
   );
 
   // ====================================================================
-  // Ordered insert
+  // Compare
   // ====================================================================
 
   // The list is kept sorted by power, then by cell index j * 64 + d.
   // Candidates do not arrive in index order (bin 63 is tested before
   // bin 0 of its row), so the index is always compared.
+  //
+  // A candidate is compared one cycle ahead of its insert. The cell
+  // being inserted in that cycle is not in the list yet, so the
+  // candidate is compared with it too, and its compare bits are moved
+  // one place down when that cell goes in above it.
   logic             fresh;
   logic [3:0]       present;
   logic [3:0][4:0]  row;
   logic [3:0][5:0]  bin;
   logic [3:0][31:0] power;
-  logic [3:0]       base_present;
+  logic             insert_valid;
+  logic             insert_maximum;
+  logic             insert_last;
+  logic             insert_antenna;
+  logic [4:0]       insert_row;
+  logic [5:0]       insert_bin;
+  logic [31:0]      insert_power;
+  logic [3:0]       insert_beats;
+  logic [3:0]       list_present;
+  logic [3:0]       list_beats;
+  logic             beats_inserted;
+  logic             list_restart;
+  logic             ahead_insert;
   logic [3:0]       beats;
+
+  assign list_present   = fresh ? 4'b0000 : present;
+  assign list_restart   = insert_valid && insert_last;
+  assign ahead_insert   = insert_valid && insert_maximum && !insert_last;
+  assign beats_inserted = in_power > insert_power
+                       || (in_power == insert_power && {in_row, in_bin} < {insert_row, insert_bin});
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      list_beats[i] = !list_present[i]
+                   || in_power > power[i]
+                   || (in_power == power[i] && {in_row, in_bin} < {row[i], bin[i]});
+    end
+
+    if (list_restart) begin
+      beats = 4'b1111;
+    end else if (ahead_insert && !beats_inserted) begin
+      beats = {list_beats[2:0], 1'b0};
+    end else begin
+      beats = list_beats;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      insert_valid <= 1'b0;
+    end else begin
+      insert_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    insert_maximum <= in_maximum;
+    insert_last    <= in_last;
+    insert_antenna <= in_antenna;
+    insert_row     <= in_row;
+    insert_bin     <= in_bin;
+    insert_power   <= in_power;
+    insert_beats   <= beats;
+  end
+
+  // ====================================================================
+  // Ordered insert
+  // ====================================================================
+
+  // Only the entries at and below the new cell change, so the compare
+  // bits drive each entry's clock gate and the data path is one
+  // multiplexer.
+  logic             insert;
   logic [3:0]       next_present;
   logic [3:0][4:0]  next_row;
   logic [3:0][5:0]  next_bin;
   logic [3:0][31:0] next_power;
 
-  assign base_present = fresh ? 4'b0000 : present;
+  assign insert = insert_valid && insert_maximum;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      beats[i] = !base_present[i]
-              || in_power > power[i]
-              || (in_power == power[i] && {in_row, in_bin} < {row[i], bin[i]});
-    end
+      if (!(insert && insert_beats[i])) begin
+        next_present[i] = list_present[i];
+      end else if (i > 0 && insert_beats[i - 1]) begin
+        next_present[i] = list_present[i - 1];
+      end else begin
+        next_present[i] = 1'b1;
+      end
 
-    for (int i = 0; i < 4; i++) begin
-      next_present[i] = base_present[i];
-      next_row[i]     = row[i];
-      next_bin[i]     = bin[i];
-      next_power[i]   = power[i];
-      if (in_maximum && beats[i]) begin
-        if (i > 0 && beats[i - 1]) begin
-          next_present[i] = base_present[i - 1];
-          next_row[i]     = row[i - 1];
-          next_bin[i]     = bin[i - 1];
-          next_power[i]   = power[i - 1];
-        end else begin
-          next_present[i] = 1'b1;
-          next_row[i]     = in_row;
-          next_bin[i]     = in_bin;
-          next_power[i]   = in_power;
-        end
+      if (i > 0 && insert_beats[i - 1]) begin
+        next_row[i]   = row[i - 1];
+        next_bin[i]   = bin[i - 1];
+        next_power[i] = power[i - 1];
+      end else begin
+        next_row[i]   = insert_row;
+        next_bin[i]   = insert_bin;
+        next_power[i] = insert_power;
       end
     end
   end
@@ -88,8 +148,8 @@ module ddce_search_top_four (
     if (reset) begin
       fresh   <= 1'b1;
       present <= '0;
-    end else if (in_valid) begin
-      fresh   <= in_last;
+    end else if (insert_valid) begin
+      fresh   <= insert_last;
       present <= next_present;
     end
   end
@@ -98,17 +158,18 @@ module ddce_search_top_four (
   // completed list.
   logic [3:0] entry_clk;
   logic [3:0] done_entry_clk;
+  logic [3:0] entry_enable;
   logic       finish;
-  logic       entry_enable;
   logic       done_enable;
 
-  assign entry_enable = pipe_en && in_valid;
-  assign done_enable  = pipe_en && finish;
+  assign done_enable = pipe_en && finish;
 
   for (genvar i = 0; i < 4; i++) begin : g_entry
+    assign entry_enable[i] = pipe_en && insert && insert_beats[i];
+
     ddce_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (entry_enable),
+      .enable      (entry_enable[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
@@ -149,7 +210,7 @@ module ddce_search_top_four (
       done         <= 1'b0;
       done_present <= '0;
     end else begin
-      finish <= in_valid && in_last;
+      finish <= list_restart;
       done   <= finish;
       if (finish) begin
         done_present <= present;
@@ -158,8 +219,8 @@ module ddce_search_top_four (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (in_valid && in_last) begin
-      finish_antenna <= in_antenna;
+    if (list_restart) begin
+      finish_antenna <= insert_antenna;
     end
     if (finish) begin
       done_antenna <= finish_antenna;
