@@ -17,11 +17,18 @@ module konya_ddce_tb;
   localparam int WINDOW_ROWS       = 32;
   localparam int WINDOW_START_MAX  = 96;
   localparam int RECORDS_PER_FRAME = 8;
-  localparam int MAX_FRAMES        = 6;
-  localparam int MAX_JOBS          = 8;
+  localparam int MAX_FRAMES        = 8;
+  localparam int WORKLOAD_FRAMES   = 6;
+  localparam int MAX_JOBS          = 72;
   localparam int LATENCY_LIMIT     = 8600;
   localparam int SKEW_LIMIT        = 16;
   localparam int STALL_PERCENT     = 30;
+  localparam int LONE_TUSERS       = 60;
+
+  // The core copies a committed set about 42 cycles after ring_in_valid
+  // falls at the end of the COMMIT write, so a first tuser 34 cycles after
+  // that fall puts the copy inside its 16-cycle pairing window.
+  localparam int COPY_LEAD         = 34;
   localparam int WATCHDOG_CYCLES   = 80000;
 
   // ====================================================================
@@ -63,10 +70,17 @@ module konya_ddce_tb;
   localparam constant_set_t SET_SKEW_LATE  = '{8'd96, 8'h30, 8'd12};
   localparam constant_set_t SET_SKEW_EARLY = '{8'd0,  8'h30, 8'd12};
   localparam constant_set_t SET_FULL_SCALE = '{8'd32, 8'h40, 8'd16};
+  localparam constant_set_t SET_PILOT_ZERO = '{8'd40, 8'h60, 8'd0};
+  localparam constant_set_t SET_PILOT_ONE  = '{8'd40, 8'h60, 8'd1};
+  localparam constant_set_t SET_RESET_HELD = '{8'd44, 8'h28, 8'd13};
 
   // Noise means of the workload's last frame, from the table in its vectors' README.txt
   localparam logic [31:0] WORKLOAD_MEAN0 = 32'd39601;
   localparam logic [31:0] WORKLOAD_MEAN1 = 32'd39572;
+
+  // Noise means of frame 3 of the defaults case, whose strongest cell is the last of the window
+  localparam logic [31:0] CORNER_MEAN0 = 32'd7872;
+  localparam logic [31:0] CORNER_MEAN1 = 32'd51;
 
   // ====================================================================
   // Clocks and resets
@@ -264,12 +278,14 @@ module konya_ddce_tb;
   localparam int READY_PULSE  = 2;
 
   int expected_frame [$];
+  int expected_other [$];
   int expected_job0  [$];
   int expected_job1  [$];
   int record_position  = 0;
   int records_accepted = 0;
   int frames_matched   = 0;
   int frame_errors     = 0;
+  int other_errors     = 0;
   int latency_max      = 0;
   int ready_mode       = READY_ALWAYS;
   int pulsed_record    = -1;
@@ -278,10 +294,24 @@ module konya_ddce_tb;
   bit checking         = 1'b0;
   logic [31:0] stall_state = 32'h9E37_79B9;
 
-  function automatic void expect_frame(input int frame, input int job0, input int job1);
+  // A frame whose constant set is not known in advance names a second
+  // frame of vectors, and its eight records must all match one of the two.
+  function automatic void expect_frame(input int frame, input int job0, input int job1,
+                                       input int other = -1);
     expected_frame.push_back(frame);
+    expected_other.push_back(other);
     expected_job0.push_back(job0);
     expected_job1.push_back(job1);
+  endfunction
+
+  function automatic void forget_frame();
+    void'(expected_frame.pop_front());
+    void'(expected_other.pop_front());
+    void'(expected_job0.pop_front());
+    void'(expected_job1.pop_front());
+    record_position = 0;
+    frame_errors    = 0;
+    other_errors    = 0;
   endfunction
 
   // tready pattern
@@ -317,13 +347,24 @@ module konya_ddce_tb;
         fail($sformatf("unexpected record %016h", m_axis_tdata));
       end else begin
         int          frame;
+        int          other;
         logic [63:0] expected;
+        logic [63:0] alternative;
         int          latency;
         int          window_end;
 
         frame    = expected_frame[0];
+        other    = expected_other[0];
         expected = record_memory[frame * RECORDS_PER_FRAME + record_position];
-        if ($isunknown(expected) || m_axis_tdata !== expected) begin
+        if (other >= 0) begin
+          alternative = record_memory[other * RECORDS_PER_FRAME + record_position];
+          if ($isunknown(expected) || m_axis_tdata !== expected) begin
+            frame_errors++;
+          end
+          if ($isunknown(alternative) || m_axis_tdata !== alternative) begin
+            other_errors++;
+          end
+        end else if ($isunknown(expected) || m_axis_tdata !== expected) begin
           fail($sformatf("frame %0d record %0d is %016h, expected %016h",
                          frame, record_position, m_axis_tdata, expected));
           frame_errors++;
@@ -334,6 +375,16 @@ module konya_ddce_tb;
         end
 
         record_position++;
+        if (record_position == RECORDS_PER_FRAME && other >= 0) begin
+          if (frame_errors != 0 && other_errors != 0) begin
+            fail($sformatf("frame %0d matches neither its own vectors nor those of frame %0d",
+                           frame, other));
+          end else begin
+            $display("frame %0d: records match the vectors of frame %0d",
+                     frame, (frame_errors == 0) ? frame : other);
+            frame_errors = 0;
+          end
+        end
         if (record_position == RECORDS_PER_FRAME) begin
           window_end = last_window_cycle[0][expected_job0[0]];
           if (last_window_cycle[1][expected_job1[0]] > window_end) begin
@@ -348,11 +399,7 @@ module konya_ddce_tb;
           end
           $display("frame %0d: %0d records, %0d errors, latency %0d cycles",
                    frame, RECORDS_PER_FRAME, frame_errors, latency);
-          void'(expected_frame.pop_front());
-          void'(expected_job0.pop_front());
-          void'(expected_job1.pop_front());
-          record_position = 0;
-          frame_errors    = 0;
+          forget_frame();
         end
       end
       records_accepted++;
@@ -514,13 +561,17 @@ module konya_ddce_tb;
     fail($sformatf("%s never seen, register %02h reads %02h", name, register, value));
   endtask
 
-  task automatic commit_set(input constant_set_t set);
+  task automatic stage_set(input constant_set_t set);
     ring_write(REG_WINDOW_START, set.window_start);
     ring_write(REG_THRESHOLD, set.threshold);
     ring_write(REG_PILOT_SCALE, set.pilot_scale);
     ring_expect(REG_WINDOW_START, set.window_start, "WINDOW_START");
     ring_expect(REG_THRESHOLD, set.threshold, "THRESHOLD");
     ring_expect(REG_PILOT_SCALE, set.pilot_scale, "PILOT_SCALE");
+  endtask
+
+  task automatic commit_set(input constant_set_t set);
+    stage_set(set);
     ring_write(REG_COMMIT, 8'h01);
     ring_poll(REG_COMMIT, COMMIT_BUSY, 8'h00, "commit completion");
   endtask
@@ -613,13 +664,14 @@ module konya_ddce_tb;
   endtask
 
   function automatic void schedule_pair(input int frame, input int start0, input int start1,
-                                        input int window_start, input bit expected);
+                                        input int window_start, input bit expected,
+                                        input int other = -1);
     int job0;
     int job1;
     job0 = schedule_job(0, frame, start0, window_start);
     job1 = schedule_job(1, frame, start1, window_start);
     if (expected) begin
-      expect_frame(frame, job0, job1);
+      expect_frame(frame, job0, job1, other);
     end
   endfunction
 
@@ -656,7 +708,7 @@ module konya_ddce_tb;
     end
     wait_records(t0 + frames * FRAME_CYCLES + 2 * LATENCY_LIMIT);
     expect_counters(frames, 0, 0, 0);
-    if (frames == MAX_FRAMES) begin
+    if (frames == WORKLOAD_FRAMES) begin
       expect_mean(REG_NOISE_MEAN0, WORKLOAD_MEAN0, "NOISE_MEAN0");
       expect_mean(REG_NOISE_MEAN1, WORKLOAD_MEAN1, "NOISE_MEAN1");
     end
@@ -681,9 +733,11 @@ module konya_ddce_tb;
     end
   endtask
 
-  // Core reset after five records of frame 0, frame 2 in the first cycle after it
+  // Core reset after five records of frame 0, frame 2 in the first cycle
+  // after it, then a second core reset with a ring reset and a commit in it
   task automatic run_core_reset();
     int t0;
+    int t6;
     int release_cycle;
     int first_cycle;
     int window;
@@ -704,11 +758,7 @@ module konya_ddce_tb;
     set_core_reset(1'b0);
 
     // The receiver is reset with the core, so the torn frame is forgotten.
-    void'(expected_frame.pop_front());
-    void'(expected_job0.pop_front());
-    void'(expected_job1.pop_front());
-    record_position = 0;
-    frame_errors    = 0;
+    forget_frame();
 
     // The first cycle after the reset begins at the second edge after the pin rises.
     release_cycle = cycle + 12;
@@ -720,6 +770,38 @@ module konya_ddce_tb;
 
     ring_poll(REG_COMMIT, COMMIT_BUSY | CORE_VALID, CORE_VALID, "core constants valid after the core reset");
     wait_records(first_cycle + 2 * FRAME_CYCLES + LATENCY_LIMIT);
+    expect_counters(1, 0, 0, 0);
+
+    // A ring reset while the core is held in reset clears the status
+    // registers, and no status transfer can refill them before the core is
+    // released.
+    set_core_reset(1'b0);
+    repeat (4) @(posedge ring_clk);
+    set_ring_reset(1'b0);
+    repeat (4) @(posedge ring_clk);
+    set_ring_reset(1'b1);
+    repeat (4) @(posedge ring_clk);
+    ring_flush();
+    expect_counters(0, 0, 0, 0);
+    expect_mean(REG_NOISE_MEAN0, 32'd0, "NOISE_MEAN0 with the core held in reset");
+    expect_mean(REG_NOISE_MEAN1, 32'd0, "NOISE_MEAN1 with the core held in reset");
+
+    // The first COMMIT is offered to a core held in reset, so the second
+    // stays pending behind it, and the core ends with the new set.
+    stage_set(SET_RESET_HELD);
+    ring_write(REG_COMMIT, 8'h01);
+    ring_write(REG_COMMIT, 8'h01);
+    ring_expect(REG_COMMIT, COMMIT_BUSY, "COMMIT while the core is held in reset");
+    set_core_reset(1'b1);
+
+    ring_poll(REG_COMMIT, COMMIT_BUSY | CORE_VALID, CORE_VALID, "core constants valid after the second core reset");
+    expect_counters(0, 0, 0, 0);
+    expect_mean(REG_NOISE_MEAN0, 32'd0, "NOISE_MEAN0 after the core reset");
+    expect_mean(REG_NOISE_MEAN1, 32'd0, "NOISE_MEAN1 after the core reset");
+
+    t6 = cycle + 20;
+    schedule_pair(6, t6, t6, int'(SET_RESET_HELD.window_start), 1'b1);
+    wait_records(t6 + FRAME_CYCLES + LATENCY_LIMIT);
     expect_counters(1, 0, 0, 0);
   endtask
 
@@ -829,11 +911,15 @@ module konya_ddce_tb;
     t1     = cycle + 20;
     schedule_pair(1, t1, t1, window, 1'b1);
     schedule_pair(2, t1 + FRAME_CYCLES, t1 + FRAME_CYCLES, window, 1'b1);
-    wait_records(t1 + 2 * FRAME_CYCLES + LATENCY_LIMIT);
-    expect_counters(2, 0, 0, 0);
+    schedule_pair(3, t1 + 2 * FRAME_CYCLES, t1 + 2 * FRAME_CYCLES, window, 1'b1);
+    wait_records(t1 + 3 * FRAME_CYCLES + LATENCY_LIMIT);
+    expect_counters(3, 0, 0, 0);
+    expect_mean(REG_NOISE_MEAN0, CORNER_MEAN0, "NOISE_MEAN0");
+    expect_mean(REG_NOISE_MEAN1, CORNER_MEAN1, "NOISE_MEAN1");
   endtask
 
-  // Set B committed during frame 0, set C while antenna 1 of frame 0 is held
+  // Set B committed during frame 0, set C while antenna 1 of frame 0 is
+  // held, then pilot scales 0 and 1 for frames 3 and 4
   task automatic run_commit();
     int t0;
 
@@ -843,6 +929,8 @@ module konya_ddce_tb;
     schedule_pair(0, t0, t0, int'(SET_WORKLOAD.window_start), 1'b1);
     schedule_pair(1, t0 + FRAME_CYCLES, t0 + FRAME_CYCLES, int'(SET_COMMIT_B.window_start), 1'b1);
     schedule_pair(2, t0 + 2 * FRAME_CYCLES, t0 + 2 * FRAME_CYCLES, int'(SET_COMMIT_C.window_start), 1'b1);
+    schedule_pair(3, t0 + 3 * FRAME_CYCLES, t0 + 3 * FRAME_CYCLES, int'(SET_PILOT_ZERO.window_start), 1'b1);
+    schedule_pair(4, t0 + 4 * FRAME_CYCLES, t0 + 4 * FRAME_CYCLES, int'(SET_PILOT_ONE.window_start), 1'b1);
     hold_at_record = 4;
 
     wait_cycle(t0 + 4000);
@@ -860,14 +948,30 @@ module konya_ddce_tb;
     end
     hold_active = 1'b0;
 
-    wait_records(t0 + 3 * FRAME_CYCLES + LATENCY_LIMIT);
-    expect_counters(3, 0, 0, 0);
+    // Pilot scales 0 and 1
+    wait_cycle(t0 + 2 * FRAME_CYCLES + 200);
+    commit_set(SET_PILOT_ZERO);
+    if (cycle >= t0 + 3 * FRAME_CYCLES) begin
+      fail("pilot scale 0 was not active before frame 3 opened");
+    end
+    wait_cycle(t0 + 3 * FRAME_CYCLES + 200);
+    commit_set(SET_PILOT_ONE);
+    if (cycle >= t0 + 4 * FRAME_CYCLES) begin
+      fail("pilot scale 1 was not active before frame 4 opened");
+    end
+
+    wait_records(t0 + 5 * FRAME_CYCLES + LATENCY_LIMIT);
+    expect_counters(5, 0, 0, 0);
   endtask
 
-  // Antenna 1 silent for frame 0 and 17 cycles late for frame 2, 16 late for frame 3
+  // Antenna 1 silent for frame 0 and 17 cycles late for frame 2, 16 late for
+  // frame 3, antenna 0 cut short in frame 4, then lone tusers
   task automatic run_misalign();
     int t0;
     int t3;
+    int t4;
+    int t5;
+    int lone;
     int window;
     int job;
 
@@ -876,43 +980,84 @@ module konya_ddce_tb;
     window = int'(SET_WORKLOAD.window_start);
     t0     = cycle + 20;
     t3     = t0 + 3 * FRAME_CYCLES + 2 * SKEW_LIMIT;
+    t4     = t3 + FRAME_CYCLES + 2 * SKEW_LIMIT;
     job    = schedule_job(0, 0, t0, window);
     schedule_pair(1, t0 + FRAME_CYCLES, t0 + FRAME_CYCLES, window, 1'b1);
     schedule_pair(2, t0 + 2 * FRAME_CYCLES, t0 + 2 * FRAME_CYCLES + SKEW_LIMIT + 1, window, 1'b0);
     schedule_pair(3, t3, t3 + SKEW_LIMIT, window, 1'b1);
+
+    // Antenna 0 stops 6,000 samples into frame 4, before its window is
+    // full. A lone tuser on antenna 1 then takes the other parity, so frame
+    // 5 opens on the parity that frame 4 holds until that same tuser drops it.
+    job = schedule_job(0, 4, t4, window);
+    job_length[0][job] = 6000;
+    void'(schedule_job(1, 4, t4, window));
+    job = schedule_job(1, 0, t4 + FRAME_CYCLES + 2 * SKEW_LIMIT, window);
+    job_length[1][job] = 1;
+    t5 = t4 + FRAME_CYCLES + 4 * SKEW_LIMIT;
+    schedule_pair(5, t5, t5, window, 1'b1);
 
     wait_cycle(t0 + 1000);
     expect_counters(0, 0, 1, 0);
 
     // Frame 2's unpaired pair gives its parity back, so the late tuser opens
     // a pair of its own on the free bank set and times out too: two
-    // misaligned tusers and no overrun.
-    wait_records(t3 + FRAME_CYCLES + LATENCY_LIMIT);
-    expect_counters(2, 0, 3, 0);
+    // misaligned tusers and no overrun. Frame 4 is dropped as incomplete,
+    // not counted as an overrun of frame 5.
+    wait_records(t5 + FRAME_CYCLES + LATENCY_LIMIT);
+    expect_counters(3, 0, 4, 1);
+
+    // Lone tusers on an idle engine, until MISALIGN_COUNT reaches 64
+    lone = cycle + 20;
+    for (int i = 0; i < LONE_TUSERS; i++) begin
+      job = schedule_job(0, 0, lone + 2 * SKEW_LIMIT * i, window);
+      job_length[0][job] = 1;
+    end
+    wait_cycle(lone + 2 * SKEW_LIMIT * LONE_TUSERS + 2 * SKEW_LIMIT);
+    expect_counters(3, 0, 4 + LONE_TUSERS, 1);
   endtask
 
-  // Antenna 1 ten cycles behind with w = 96, then ten cycles ahead with w = 0
+  // Antenna 1 ten cycles behind with w = 96, then sixteen behind while the
+  // copy of w = 0 comes between the two tusers, then ten cycles ahead
   task automatic run_skew();
-    int t0;
-    int t2;
-    int late;
-    int early;
+    int          t0;
+    int          t1;
+    int          t2;
+    int          late;
+    int          early;
+    logic [23:0] packet;
+    int          length;
 
     load_case("skew");
     bring_up(SET_SKEW_LATE);
     late  = int'(SET_SKEW_LATE.window_start);
     early = int'(SET_SKEW_EARLY.window_start);
     t0    = cycle + 20;
-    t2    = t0 + 2 * FRAME_CYCLES + 20;
     schedule_pair(0, t0, t0 + 10, late, 1'b1);
     schedule_pair(1, t0 + FRAME_CYCLES, t0 + FRAME_CYCLES + 10, late, 1'b1);
-    schedule_pair(2, t2, t2 - 10, early, 1'b1);
-    schedule_pair(3, t2 + FRAME_CYCLES, t2 + FRAME_CYCLES - 10, early, 1'b1);
 
     wait_cycle(t0 + FRAME_CYCLES + 500);
-    commit_set(SET_SKEW_EARLY);
+    stage_set(SET_SKEW_EARLY);
+
+    // A pair that opens before the copy keeps w = 96 on both antennas and
+    // gives frame 4's records. One that opens after it takes w = 0 on both
+    // and gives frame 5's null records, because rows 0 to 31 of frame 4 are
+    // zero. A mix of the two fails.
+    wait_cycle(t0 + 2 * FRAME_CYCLES + 20 - COPY_LEAD);
+    ring_send_run({8'h00, HOP_TARGET, 1'b1, REG_COMMIT, 8'h01}, 3);
+    t1 = cycle + COPY_LEAD;
+    schedule_pair(4, t1, t1 + SKEW_LIMIT, late, 1'b1, 5);
+    ring_receive(packet, length);
+    if (length != 3 || packet[23:8] !== {HOP_RETURNED, 1'b1, REG_COMMIT}) begin
+      fail($sformatf("COMMIT write came back as %0d bytes %06h", length, packet));
+    end
+    ring_poll(REG_COMMIT, COMMIT_BUSY, 8'h00, "commit completion");
+
+    t2 = t1 + FRAME_CYCLES + 2 * SKEW_LIMIT;
+    schedule_pair(2, t2, t2 - 10, early, 1'b1);
+    schedule_pair(3, t2 + FRAME_CYCLES, t2 + FRAME_CYCLES - 10, early, 1'b1);
     wait_records(t2 + 2 * FRAME_CYCLES + LATENCY_LIMIT);
-    expect_counters(4, 0, 0, 0);
+    expect_counters(5, 0, 0, 0);
   endtask
 
   // tready held low from frame 0's first record until frame 2 has opened
@@ -973,8 +1118,8 @@ module konya_ddce_tb;
     $display("run %s, core_clk %.3f ns", test, core_period);
 
     case (test)
-      "workload":    run_workload(MAX_FRAMES, READY_ALWAYS);
-      "stall":       run_workload(MAX_FRAMES, READY_RANDOM);
+      "workload":    run_workload(WORKLOAD_FRAMES, READY_ALWAYS);
+      "stall":       run_workload(WORKLOAD_FRAMES, READY_RANDOM);
       "ready_pulse": run_workload(2, READY_PULSE);
       "core_reset":  run_core_reset();
       "ring_reset":  run_ring_reset();
