@@ -46,7 +46,32 @@ module ddce_capture (
     end
   end
 
-  assign tuser_event = port_valid & port_user;
+  // ==================================================================
+  // Transport registers
+  // ==================================================================
+
+  // The port registers stand at the west pins and the capture logic beside
+  // its SRAMs, so one more register carries the sample across the die
+  // before the frame decision.
+  logic [31:0] stage_data;
+  logic        stage_valid;
+  logic        stage_user;
+
+  always_ff @(posedge clk) begin
+    stage_data <= port_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+      stage_user  <= 1'b0;
+    end else begin
+      stage_valid <= port_valid;
+      stage_user  <= port_user;
+    end
+  end
+
+  assign tuser_event = stage_valid & stage_user;
 
   // ==================================================================
   // Clip to the symmetric range
@@ -56,8 +81,8 @@ module ddce_capture (
   logic [15:0] sample_q;
   logic [31:0] sample;
 
-  assign sample_i = (port_data[15:0] == 16'h8000) ? 16'h8001 : port_data[15:0];
-  assign sample_q = (port_data[31:16] == 16'h8000) ? 16'h8001 : port_data[31:16];
+  assign sample_i = (stage_data[15:0] == 16'h8000) ? 16'h8001 : stage_data[15:0];
+  assign sample_q = (stage_data[31:16] == 16'h8000) ? 16'h8001 : stage_data[31:16];
   assign sample   = {sample_q, sample_i};
 
   // ==================================================================
@@ -83,7 +108,7 @@ module ddce_capture (
 
   // The tuser sample is slot 0 row 0 of the frame that opens in its own cycle.
   assign start        = tuser_event & open;
-  assign sample_taken = port_valid & (start | (capturing & ~tuser_event));
+  assign sample_taken = stage_valid & (start | (capturing & ~tuser_event));
   assign parity       = start ? open_parity : frame_parity;
   assign window_start = start ? open_window_start : frame_window_start;
   assign row          = start ? 7'd0 : row_count;
