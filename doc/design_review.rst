@@ -12,8 +12,10 @@ limits and mode changes, and area, pin and timing budgets. Each fault was
 kept only with a failing case. The plan was then fixed, and the
 Konya-DDCE Specification and Interface carry the fixes.
 
-Tests are named by their testbench run (``+test=NAME``). None of the runs
-and none of the flow stages exists yet, so each is marked planned.
+Tests are named by their testbench run (``+test=NAME``), and runs of the
+flow by their record in ``runs/``. Every testbench run named here passes
+(``signoff run --only bench``). Items still marked planned have not been
+run.
 
 
 1. Findings on the plan
@@ -40,8 +42,7 @@ The findings on the plan are given in the following table.
      - While ``pipe_en`` is low, each reader drives the address one step
        behind its address register, with ``ce_in`` high, so the waiting
        word is read again.
-     - ``stall`` and ``tready_drops`` (one-cycle drop at each record),
-       planned
+     - ``stall`` and ``ready_pulse`` (one-cycle drop at each record)
    * - R2
      - Processing waited for both windows of a parity, and only the
        frame's last read freed it. With no frame on antenna 1, no record
@@ -50,8 +51,8 @@ The findings on the plan are given in the following table.
      - Serious
      - Pairing window of 16 cycles, overrun decided once per pair, and a
        frame missing either window dropped and counted.
-     - ``antenna_missing``, ``skew_inside``, ``skew_outside``,
-       ``overrun``, planned
+     - ``misalign`` (antenna 1 missing, skew of 17 cycles),
+       ``skew`` (skew inside the window), ``overrun``
    * - R3
      - A clipped tone at Doppler bin 1 (every sample at ±32,767 on I and
        Q) reaches 92,679 after the first twiddle against a 17-bit limit,
@@ -59,15 +60,15 @@ The findings on the plan are given in the following table.
      - Serious
      - One more bit after each twiddle multiplier (17, 18, 19, 19, 20
        bits) and cell power ``(I² + Q²) >> 6``.
-     - A full-scale test of the model and ``full_scale``, planned
+     - The model's full-scale test and ``full_scale``
    * - R4
      - Eight 16.72-um SRAMs with four 20-um channels and the ring gap
        need more than 233.8 um, against an outline 232 to 236 um wide.
      - Serious
      - 14-um channels (about 390 M3 and 290 M5 tracks for 540 nets) and a
        10-um ring gap, about 210 um in all.
-     - Floorplan run and the floorplan check in CI at the chosen
-       ``LANES``, planned
+     - Run R03 (wall of 8 SRAMs, 14-um channels, 10-um gap, inside a
+       262-um outline) and the floorplan check in CI
    * - R5
      - Only ``w`` was latched at the frame start. The threshold is used at
        about cycle 2,210 and the pilot scale until about 5,870. A commit
@@ -76,7 +77,7 @@ The findings on the plan are given in the following table.
      - The committed set is stable until acknowledged, the core copies it
        in one cycle with ``pipe_en`` low, and the whole set is latched
        per parity at frame opening.
-     - ``commit``, planned
+     - ``commit``
    * - R6
      - After a core reset the constants must cross again (at least two
        ring cycles), and a ``tuser`` in the first cycle after release
@@ -86,7 +87,7 @@ The findings on the plan are given in the following table.
        bytes ignored, and no frame opened until the core holds a valid
        set.
      - ``core_reset`` and ``ring_reset``, each with an access in the first
-       cycle after the reset, planned
+       cycle after the reset
    * - R7
      - With both clocks at 4 ns in ``shift``, a 4.5-ns ring budget cannot
        be met.
@@ -109,13 +110,14 @@ The findings on the plan are given in the following table.
      - ``LANES`` is still set by the first cell count. Region density is
        checked at placement, and the search and bank boundary moves west
        as needed.
-     - Density map of the placement run, planned
+     - Region densities of run R03 (41.0%, 52.3% and 40.5% at
+       ``LANES`` = 2)
    * - R10
      - Each lane's sum lasts one cycle before the next pass overwrites it,
        so one shared power stage loses ``LANES`` - 1 results.
      - Minor
      - One result register per lane, loaded at the end of each pass.
-     - ``workload`` with four paths on each antenna, planned
+     - ``workload`` with four paths on each antenna
    * - R11
      - A core reset after five records leaves 13 records between two
        ``tlast``.
@@ -123,7 +125,7 @@ The findings on the plan are given in the following table.
      - The record receiver is reset with the core, as the Interface and
        the Integration Notes state.
      - ``core_reset``, which checks that no record follows until the
-       next complete frame, planned
+       next complete frame
 
 
 2. Later cases
@@ -153,8 +155,8 @@ review.
      - Each antenna switches its counters, parity and window start on its
        own ``tuser``. The first ``tuser`` of the pair decides parity,
        constants and overrun.
-     - ``skew_inside`` with antenna 1 late and with antenna 0 late,
-       planned
+     - ``skew`` with antenna 1 ten cycles late at ``w`` = 96 and ten
+       cycles early at ``w`` = 0
    * - L2
      - A frame's bank set is freed at its last refinement read, but its
        last gain is formed some 70 cycles later. If frame ``f + 2`` opens
@@ -162,8 +164,8 @@ review.
        register, and frame ``f``'s last record is scaled by it.
      - Moderate
      - The pilot scale travels with each path to the gain stage.
-     - ``commit`` with a different pilot scale on consecutive frames and
-       a backlog after a stall, planned
+     - ``commit`` with a different pilot scale on consecutive frames
+       while tready stalls hold the earlier frame's last paths
    * - L3
      - A ring reset is released during byte 2 of a packet. The node takes
        ``ADDR`` as ``HOP`` and ``DATA`` as ``ADDR``, and with packets sent
@@ -172,7 +174,7 @@ review.
      - A packet is one unbroken run of ``ring_in_valid`` with idle cycles
        between packets. After a reset the node ignores its input until it
        has seen ``ring_in_valid`` low.
-     - ``ring_reset`` with the release inside a packet, planned
+     - ``ring_reset`` with the release inside a packet
    * - L4
      - The core sends one request for the committed set when its reset
        is released. If the ring is still in reset, the request is lost,
@@ -180,4 +182,5 @@ review.
      - Serious
      - The core requests the committed set whenever its active set is
        invalid and the handshake is idle.
-     - ``reset_overlap``, both release orders, planned
+     - ``dual_reset`` with ``+first=core`` and ``+first=ring``, no
+       commit afterwards

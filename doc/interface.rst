@@ -159,8 +159,9 @@ The behaviour of each domain's reset is given in the following table.
      - After release the node ignores its input, and forwards none of it,
        until it has seen ``ring_in_valid`` low. A packet that starts
        after that cycle is accepted. A packet whose first byte comes in
-       the first cycle after the reset is ignored. The exact first cycle
-       is to be confirmed by the testbench.
+       the first cycle after the reset is ignored. With the ring idle
+       through the release, the first byte accepted is the one sampled at
+       the fourth rising edge after the pin rises (ring node unit test).
 
 A core reset alone ends the frames in progress, including a record packet
 being sent, and clears the counters and noise means that the status

@@ -1,0 +1,18 @@
+.. ----------------------------------------------------------------------
+.. runs.rst: table of implementation runs
+.. ----------------------------------------------------------------------
+
+Runs
+====
+
+Each run that decided something is listed below with its record. Slack is
+at the slow corner in the functional mode (ideal clocks before the tree),
+and the area is the standard-cell area.
+
+===  ============  ===========  ==========  ===========  =======  ========  =====  ===========  ===============================
+Run  RTL commit    Stage        WNS (ps)    TNS (ps)     Hold     Overflow  DRC    Area (um2)   Decision
+===  ============  ===========  ==========  ===========  =======  ========  =====  ===========  ===============================
+R01  fb756b8       synthesis    not timed   not timed    --       --        --     10,204       LANES = 2 (74,300 cells at 3)
+R02  e919397       placement    -30.1       -1,749.8     --       --        --     not kept     transport register on samples
+R03  a564f8c       placement    +16.1       0            -10.5    --        --     9,882        placement closed at 889 ps
+===  ============  ===========  ==========  ===========  =======  ========  =====  ===========  ===============================

@@ -1,0 +1,89 @@
+# Konya-DDCE
+
+Konya-DDCE is the delay-Doppler channel estimator of a two-antenna OTFS test
+modem. It captures the 32 guard rows of every 128 x 64 frame on both antennas,
+transforms each row along time with one shared 64-point radix-2² FFT, finds the
+four strongest paths per antenna, refines each path's Doppler to 1/16 bin with
+its complex gain, and sends eight 64-bit path records per frame on an
+AXI4-Stream. It is one flat ASAP7 hard macro, `konya_ddce`, with eight
+`fakeram_256x128` SRAMs, timed at 889 ps (1.125 GHz) on `core_clk`, with a
+configuration ring on its own 100 MHz `ring_clk`.
+
+![Placement](runs/placement.png)
+
+Placement of run R03: SRAM wall (dark blue) flush with the north edge as four
+facing pairs, keep-out for the PLL (pink, south) and the ring-pin gap (pink,
+north). Transform in blue, refinement bank in mauve, path search in green,
+captures in gold, record output in orange, ring and crossings in grey.
+
+## Targets and measured figures
+
+Figures come from the runs named; the run records are in `runs/`. Figures
+that rest on the SRAM's typical-only view carry its 10% derate and are
+estimates.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Frame period (sustained workload) | at most 9,375 cycles | 9,375 | `signoff --only bench`, `+test=workload` | a564f8c |
+| Latency, last window sample to last record | at most 8,600 cycles | 6,377 | `signoff --only bench`, `+test=workload` | a564f8c |
+| Stall run (30% tready low) | records identical | identical | `+test=stall +seed=1` | a564f8c |
+| Placed setup slack, SS, func, 889 ps | no worse than -44 ps (milestone) | +16.1 ps (estimate) | R03 | a564f8c |
+| Starting utilization | 53% | 53.1% | R03 | a564f8c |
+| Outline | W = 1.6 H | 262.278 x 163.920 um | R03 | a564f8c |
+| `LANES` | 2 to 4, nearest 50,000 cells | 2 (63,395 cells) | R01, R03 | a564f8c |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` | 0067c4b |
+| Setup and hold after extraction, both modes | no negative slack | not run yet | | |
+| Static IR drop | at most 3% | not run yet | | |
+| SLVT share | at most 35% of cells | not measured yet | | |
+| DRC, LVS | clean | not run yet | | |
+
+## Status
+
+Closed at this landing: the full-size RTL with every unit and all eight SRAMs,
+the bit-exact model and its tests, the twelve-run testbench (all pass, both
+FIGURE lines printed), the mutant bars, the constraints of both modes, the
+floorplan of the plan and the flow through detailed placement with scan flops,
+and placed setup timing at the slow corner.
+
+Open: clock tree, routing, GDS and the full sign-off (`make signoff`), scan
+chain stitching and its shift simulation, the four-state reset simulation,
+coverage, IR drop, the SLVT share and the RTL freeze. Items that the sign-off
+command reports as failing are listed in `signoff/pending` and `tb/pending`.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `konya_ddce.sv` is the top |
+| `model/` | bit-exact Python reference model, its tests and the vector generator |
+| `tb/` | top-level testbench, SRAM simulation model, generated vectors |
+| `tests/` | case descriptions (`tests/cases/`) and unit testbenches (`tests/unit/`) |
+| `constraints/` | SDC of the `func` and `shift` modes and of the flow |
+| `flow/` | ORFS settings and the floorplan, power grid, scan and check hooks |
+| `scripts/` | own checks and helpers (floorplan check, stage stamps, pictures) |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table, run records and the layout picture |
+
+## Tools
+
+The project needs these tools on the machine:
+
+- `signoff`, the sign-off command, which judges the project (only SIGNOFF PASS
+  is signed off);
+- OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD and
+  Yosys with `read_slang`;
+- Verilator 5, Python 3.11.
+
+## Commands
+
+| Command | Does |
+|---|---|
+| `.ci/run` | the test command: installs what is missing, then `make ci` |
+| `make ci` | lock, design, bench and mutants by `signoff`, the model's tests, the unit tests, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make place` | synthesis, floorplan and placement into `build/flow` |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make unit` | the unit testbenches |
+
+`build/` holds every generated file and is never committed.
