@@ -1,0 +1,146 @@
+# ----------------------------------------------------------------------
+# Makefile: flow and checks of the konya_ddce macro
+# ----------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK      ?= build/flow
+override NUM_CORES := 8
+
+RESULTS = $(WORK)/results/asap7/konya_ddce/base
+LOGS    = $(WORK)/logs/asap7/konya_ddce/base
+STAMPS  = $(WORK)/stamps
+
+# The platform overwrites DONT_USE_CELLS from its own config, so the whole
+# list goes on the command line. DFFHQx4 is barred because it has no scan
+# twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(WORK)) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# A stage that runs past 45 minutes, several times its usual time, is not
+# converging and is stopped.
+STAGE_LIMIT = timeout 45m
+
+.PHONY: all synth floorplan global-place place early check-floorplan \
+  check-floorplan-case cells unit ci FORCE
+all: place
+
+# ----------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------
+
+RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
+
+SYNTH_INPUTS = \
+  $(RTL_FILES) \
+  flow/synth_units.tcl \
+  flow/config.mk\#Design\ and\ kit \
+  flow/config.mk\#Synthesis \
+  text:DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+FLOORPLAN_INPUTS = \
+  constraints/konya_ddce_func.sdc \
+  constraints/konya_ddce_flow.sdc \
+  flow/layer_rc.tcl \
+  flow/outline.tcl \
+  flow/scan_swap.tcl \
+  flow/floorplan.tcl \
+  flow/tapcell.tcl \
+  flow/pdn.tcl \
+  flow/supply_check.tcl \
+  flow/config.mk\#Floorplan
+
+PLACE_INPUTS = \
+  flow/endpoint_check.tcl \
+  flow/supply_check.tcl \
+  flow/config.mk\#Placement
+
+# ----------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------
+
+synth: $(RESULTS)/1_2_yosys.v
+floorplan: $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+
+$(STAMPS)/synth: FORCE
+	@scripts/stamp.sh $@ $(SYNTH_INPUTS)
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth
+	$(STAGE_LIMIT) $(ORFS) do-yosys-canonicalize do-yosys
+
+$(STAMPS)/floorplan: $(RESULTS)/1_2_yosys.v FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/synth $(FLOORPLAN_INPUTS)
+
+# The netlist step keeps a copy of the constraints, which is renewed here,
+# so that a change of constraints restarts the flow after synthesis. A name
+# that matches nothing is only a warning to the timer, so the log of the
+# step that reads them is searched for one.
+$(RESULTS)/1_synth.odb: $(STAMPS)/floorplan
+	cp constraints/konya_ddce_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(STAGE_LIMIT) $(ORFS) do-1_synth
+	test -s $(LOGS)/1_synth.log
+	! grep -H 'STA-.* not found' $(LOGS)/1_synth.log
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb
+	$(STAGE_LIMIT) $(ORFS) do-floorplan
+
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/floorplan $(PLACE_INPUTS)
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place
+	$(STAGE_LIMIT) $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(STAGE_LIMIT) $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/konya_ddce.toml
+PLACED_DB      = $(abspath $(RESULTS)/3_place.odb)
+FLOORPLAN_DB   = $(abspath $(RESULTS)/2_floorplan.odb)
+CHECK_FLOORPLAN = PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
+early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES)
+
+check-floorplan: $(RESULTS)/3_place.odb
+	$(CHECK_FLOORPLAN)
+
+# The check must fail on a record pin moved to the north edge.
+check-floorplan-case: $(RESULTS)/3_place.odb
+	! FLOORPLAN_CASE=$(CURDIR)/tests/cases/floorplan_moved_pin.tcl $(CHECK_FLOORPLAN) \
+	  > $(WORK)/check_floorplan_case.log 2>&1
+	grep -q 'FAIL port m_axis_tlast is on the north edge' $(WORK)/check_floorplan_case.log
+
+# Unit testbenches against the model and their protocols.
+unit:
+	scripts/unit_tests.sh build/unit
+
+# Cells and area of each unit under the top, from the synthesized netlist.
+cells: $(RESULTS)/1_synth.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/unit_cells.tcl
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# The flow's own metric reports take about two minutes a stage and judge
+# nothing, so CI leaves them out.
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/signoff -j $(NUM_CORES)
+	python3 -m unittest discover -s model
+	scripts/unit_tests.sh build/ci/unit
+	$(MAKE) place SKIP_REPORT_METRICS=1
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/ci/early -j $(NUM_CORES)
+	$(MAKE) check-floorplan check-floorplan-case
+
+FORCE:

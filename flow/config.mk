@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------
+# config.mk: ORFS settings of the konya_ddce macro
+# ----------------------------------------------------------------------
+
+export DDCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# ----------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME     = konya_ddce
+export PLATFORM        = asap7
+export VERILOG_FILES   = $(sort $(wildcard $(DDCE_ROOT)/rtl/*.sv))
+export SDC_FILE        = $(DDCE_ROOT)/constraints/konya_ddce_flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT    = LVT SLVT
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_CANONICALIZE_TCL = $(DDCE_ROOT)/flow/synth_units.tcl
+export SYNTH_REPEATABLE_BUILD = 1
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# The stock full and half adders are slow at this period.
+export ADDER_MAP_FILE         =
+
+# Each lane's sine and cosine tables come out as ROMs of 512 x 13 bits,
+# which map to gates.
+export SYNTH_MEMORY_MAX_BITS  = 8192
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+export LAYER_PARASITICS_FILE = $(DDCE_ROOT)/flow/layer_rc.tcl
+export PRE_FLOORPLAN_TCL     = $(DDCE_ROOT)/flow/outline.tcl
+export POST_FLOORPLAN_TCL    = $(DDCE_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL   = $(DDCE_ROOT)/flow/floorplan.tcl
+export TAPCELL_TCL           = $(DDCE_ROOT)/flow/tapcell.tcl
+export PDN_TCL               = $(DDCE_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL          = $(DDCE_ROOT)/flow/supply_check.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DDCE_ROOT)/flow/endpoint_check.tcl
+export POST_DETAIL_PLACE_TCL = $(DDCE_ROOT)/flow/supply_check.tcl

@@ -1,0 +1,286 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl: placed design against the floorplan targets
+# ----------------------------------------------------------------------
+
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc um {block value} {
+  return [expr {double($value) / [$block getDbUnitsPerMicron]}]
+}
+
+# Whether an odb box reaches into a region given in um.
+proc overlaps {block box region} {
+  lassign $region x0 y0 x1 y1
+  return [expr {[um $block [$box xMin]] < $x1 && [um $block [$box xMax]] > $x0 &&
+                [um $block [$box yMin]] < $y1 && [um $block [$box yMax]] > $y0}]
+}
+
+# Whether an odb box holds a region given in um.
+proc covers {block box region} {
+  lassign $region x0 y0 x1 y1
+  return [expr {[um $block [$box xMin]] <= $x0 && [um $block [$box xMax]] >= $x1 &&
+                [um $block [$box yMin]] <= $y0 && [um $block [$box yMax]] >= $y1}]
+}
+
+# ----------------------------------------------------------------------
+# Start utilization
+# ----------------------------------------------------------------------
+
+# Cells with scan flops and SRAMs, over the core less the keep-out, in the
+# floorplan before placement adds buffers.
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(FLOORPLAN_DB)
+set start  [[$start_db getChip] getBlock]
+set die    [$start getDieArea]
+set core   [$start getCoreArea]
+set used   0.0
+foreach inst [$start getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_WELLTAP"} {
+    set used [expr {$used + [um $start [$master getWidth]] * [um $start [$master getHeight]]}]
+  }
+}
+set free [expr {[um $start [$core dx]] * [um $start [$core dy]] -
+                [um $start [$die dx]] * [um $start [$die dy]] / 15}]
+set utilization [expr {100 * $used / $free}]
+puts [format "start utilization %.1f%%" $utilization]
+if {abs($utilization - 53) > 1} {
+  fail "start utilization is not 53% within a point"
+}
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+read_db $::env(PLACED_DB)
+set block  [ord::get_db_block]
+set die    [$block getDieArea]
+set core   [$block getCoreArea]
+set width  [um $block [$die dx]]
+set height [um $block [$die dy]]
+
+# A test case edits the design here, to see the checks fail.
+if {[info exists ::env(FLOORPLAN_CASE)]} {
+  source $::env(FLOORPLAN_CASE)
+}
+
+puts [format "outline %.3f x %.3f um, W / H %.3f" $width $height [expr {$width / $height}]]
+if {abs($width / $height - 1.6) > 0.01} {
+  fail "the outline is not 1.6 times as wide as it is tall"
+}
+
+# ----------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------
+
+set keepout [list [expr {$width / 3}] 0 [expr {2 * $width / 3}] [expr {0.2 * $height}]]
+
+set blocked 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [covers $block [$blockage getBBox] $keepout]} {
+    set blocked 1
+  }
+}
+if {!$blocked} {
+  fail "no hard placement blockage covers the keep-out"
+}
+
+foreach inst [$block getInsts] {
+  if {[overlaps $block [$inst getBBox] $keepout]} {
+    fail "[$inst getName] lies in the keep-out"
+  }
+}
+
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  set layer [[$block getTech] findLayer $name]
+  set blocked 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer && [covers $block $box $keepout]} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    fail "no routing blockage on $name covers the keep-out"
+  }
+}
+
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set layers [list [$box getTechLayer]]
+      } elseif {[$box getTechVia] ne "NULL"} {
+        set layers [list [[$box getTechVia] getBottomLayer] [[$box getTechVia] getTopLayer]]
+      } else {
+        set layers [list [[$box getBlockVia] getBottomLayer] [[$box getBlockVia] getTopLayer]]
+      }
+      foreach layer $layers {
+        if {[$layer getRoutingLevel] <= 7 && [overlaps $block $box $keepout]} {
+          fail "[$net getName] has a wire on [$layer getName] in the keep-out"
+          break
+        }
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# SRAM wall
+# ----------------------------------------------------------------------
+
+# idx = 4a + 2p + h: west halves mirrored, east halves upright, pairs facing
+# 14-um channels, the antenna groups 10 um apart, flush with the core's
+# north edge.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_bank_([0-7])[./]u_ram$} [$inst getName] -> idx]} {
+    dict set srams $idx $inst
+  }
+}
+if {[dict size $srams] != 8} {
+  fail "found [dict size $srams] of the 8 window buffer SRAMs"
+} else {
+  foreach idx {0 1 2 3 4 5 6 7} {
+    set inst   [dict get $srams $idx]
+    set box    [$inst getBBox]
+    set orient [expr {$idx % 2 ? "R0" : "MY"}]
+    if {[$inst getOrient] ne $orient} {
+      fail "SRAM $idx is [$inst getOrient], not $orient"
+    }
+    if {[$box yMax] != [$core yMax]} {
+      fail "SRAM $idx is not flush with the north edge of the core"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "SRAM $idx is not fixed"
+    }
+    set west($idx) [um $block [$box xMin]]
+    set east($idx) [um $block [$box xMax]]
+  }
+  foreach {left right space} {0 1 14 2 3 14 4 5 14 6 7 14 1 2 0 5 6 0 3 4 10} {
+    if {abs($west($right) - $east($left) - $space) > 0.06} {
+      fail [format "SRAMs %d and %d stand %.3f um apart, not %d" \
+        $left $right [expr {$west($right) - $east($left)}] $space]
+    }
+  }
+  set ring_gap [list $east(3) $west(4)]
+}
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set band_top [um $block [[[dict get $srams 0] getBBox] yMin]]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1} {
+    fail "port $name has [llength $pins] pins"
+    continue
+  }
+  set box   [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [$box getTechLayer]
+  set x     [expr {([um $block [$box xMin]] + [um $block [$box xMax]]) / 2}]
+  set y     [expr {([um $block [$box yMin]] + [um $block [$box yMax]]) / 2}]
+  set side  [expr {$x < 1 ? "west" : $x > $width - 1 ? "east" : $y < 1 ? "south" : $y > $height - 1 ? "north" : "inside"}]
+  if {[$layer getRoutingLevel] > 7} {
+    fail "port $name is on [$layer getName]"
+  }
+  switch -glob $name {
+    s0_axis_* - s1_axis_* { set wanted west }
+    core_*                { set wanted west }
+    m_axis_*              { set wanted east }
+    ring_*                { set wanted north }
+    scan_*                { set wanted south }
+    default               { set wanted "" }
+  }
+  if {$side ne $wanted} {
+    fail "port $name is on the $side edge, not the $wanted edge"
+    continue
+  }
+  switch -glob $name {
+    s0_axis_* - s1_axis_* - m_axis_* {
+      if {$y > $band_top} { fail "port $name is beside the SRAM wall" }
+    }
+    core_* {
+      if {abs($y - $band_top / 2) > 0.1 * $band_top} { fail "port $name is not in the middle of the logic band" }
+    }
+    ring_* {
+      if {[info exists ring_gap] && ($x < [lindex $ring_gap 0] || $x > [lindex $ring_gap 1])} {
+        fail "port $name is not in the gap of the SRAM wall"
+      }
+    }
+    scan_* {
+      if {$x > $width / 3} { fail "port $name is not in the west third" }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+set tech [$block getTech]
+foreach variable {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
+  if {![info exists ::env($variable)]} {
+    fail "the flow sets no $variable"
+  } elseif {[[$tech findLayer $::env($variable)] getRoutingLevel] > 7} {
+    fail "$variable is $::env($variable), above M7"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------
+
+# Every flop is a scan flop whose SE is fed, through buffers only, from
+# scan_en.
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master]} {
+    fail "[$inst getName] is a $master, not a scan flop"
+  }
+  if {![string match SDFH* $master]} {
+    continue
+  }
+  incr scan_flops
+  set net [[$inst findITerm SE] getNet]
+  while {$net ne "NULL" && [$net getBTerms] eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set net NULL
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} {
+    fail "the SE pin of [$inst getName] is not fed from scan_en"
+  }
+  if {[[$inst findITerm SI] getNet] eq "NULL"} {
+    fail "the SI pin of [$inst getName] is open"
+  }
+}
+puts "scan flops $scan_flops"
+if {$scan_flops == 0} {
+  fail "the design has no scan flops"
+}
+
+# ----------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------
+
+if {$failures > 0} {
+  puts "FLOORPLAN CHECK FAILED: $failures findings"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
