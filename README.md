@@ -31,7 +31,7 @@ estimates.
 | Starting utilization | 53% | 53.1% | R03 | a564f8c |
 | Outline | W = 1.6 H | 262.278 x 163.920 um | R03 | a564f8c |
 | `LANES` | 2 to 4, nearest 50,000 cells | 2 (63,395 cells) | R01, R03 | a564f8c |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` | 0067c4b |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` | ad82f93 |
 | Setup and hold after extraction, both modes | no negative slack | not run yet | | |
 | Static IR drop | at most 3% | not run yet | | |
 | SLVT share | at most 35% of cells | not measured yet | | |
@@ -49,6 +49,28 @@ Open: clock tree, routing, GDS and the full sign-off (`make signoff`), scan
 chain stitching and its shift simulation, the four-state reset simulation,
 coverage, IR drop, the SLVT share and the RTL freeze. Items that the sign-off
 command reports as failing are listed in `signoff/pending` and `tb/pending`.
+
+## Known weaknesses
+
+- The search's unit vectors never give two back-to-back cells that both
+  enter the top-four list, so its forwarding path is tested only by the
+  top-level runs. A probe with such vectors passed on the design and failed
+  on a copy without the forwarding.
+- Two mutants over all modules and three in control logic survive: a
+  power-stage offset register whose inverted bit is read only at fixed
+  phases, the lost reset of a valid flag that clears itself within the
+  four-cycle minimum reset pulse, two status-handshake details that only
+  make the status copy fresher, and an overrun decision that needs a second
+  tuser on one antenna inside a pending pair, which the interface leaves
+  undefined.
+- The `skew` run's check of a commit landing inside a pair window relies on
+  a lead of 34 cycles measured from the ports. If the crossing's latency
+  changes, the run still passes on either whole set but may stop covering
+  that case.
+- The committed set returns to its defaults one ring edge after an offer
+  falls. This is safe because the core finishes a copy within about 4.4 ns,
+  well inside the 10 ns ring period; a faster ring clock would need a
+  longer hold-off.
 
 ## Layout of the repository
 
