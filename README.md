@@ -32,6 +32,8 @@ estimates.
 | Outline | W = 1.6 H | 262.278 x 163.920 um | R03 | a564f8c |
 | `LANES` | 2 to 4, nearest 50,000 cells | 2 (63,395 cells) | R01, R03 | a564f8c |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` | ad82f93 |
+| RTL coverage (lines, branches) | 90% each | 98.7%, 97.4% | `signoff --only coverage` | ad82f93 |
+| Early sign-off on the placed database, both modes | lock, sdc, constrained, exceptions, taps pass | pass | CI rehearsal, `signoff run --early` | ad82f93 |
 | Setup and hold after extraction, both modes | no negative slack | not run yet | | |
 | Static IR drop | at most 3% | not run yet | | |
 | SLVT share | at most 35% of cells | not measured yet | | |
@@ -82,7 +84,7 @@ command reports as failing are listed in `signoff/pending` and `tb/pending`.
 | `tests/` | case descriptions (`tests/cases/`) and unit testbenches (`tests/unit/`) |
 | `constraints/` | SDC of the `func` and `shift` modes and of the flow |
 | `flow/` | ORFS settings and the floorplan, power grid, scan and check hooks |
-| `scripts/` | own checks and helpers (floorplan check, stage stamps, pictures) |
+| `scripts/` | own checks and tools (floorplan check, unit tests, stage stamps, pictures) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and the layout picture |
@@ -108,4 +110,6 @@ The project needs these tools on the machine:
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make unit` | the unit testbenches |
 
-`build/` holds every generated file and is never committed.
+`build/` holds every generated file and is never committed. A clean
+checkout ran `.ci/run` to the end in 24 minutes on 8 threads (commit
+ad82f93).
