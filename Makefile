@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 STAGE_LIMIT = timeout 45m
 
 .PHONY: all synth floorplan global-place place early check-floorplan \
-  check-floorplan-case cells unit ci FORCE
+  check-floorplan-case check-vt cells unit four-state ci FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -121,9 +121,16 @@ check-floorplan-case: $(RESULTS)/3_place.odb
 	  > $(WORK)/check_floorplan_case.log 2>&1
 	grep -q 'FAIL port m_axis_tlast is on the north edge' $(WORK)/check_floorplan_case.log
 
+check-vt: $(RESULTS)/3_place.odb
+	DB=$(PLACED_DB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl
+
 # Unit testbenches against the model and their protocols.
 unit:
 	scripts/unit_tests.sh build/unit
+
+# Icarus run from unknown inputs through both resets.
+four-state:
+	scripts/four_state.sh build/fourstate
 
 # Cells and area of each unit under the top, from the synthesized netlist.
 cells: $(RESULTS)/1_synth.odb
@@ -141,6 +148,6 @@ ci:
 	scripts/unit_tests.sh build/ci/unit
 	$(MAKE) place SKIP_REPORT_METRICS=1
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/ci/early -j $(NUM_CORES)
-	$(MAKE) check-floorplan check-floorplan-case
+	$(MAKE) check-floorplan check-floorplan-case check-vt
 
 FORCE:

@@ -240,8 +240,13 @@ module ddce_fft_cmul #(
     assign final_rows[c][1] = g_level[LEVELS-1].result[1];
   end
 
+  // Row by row, since Icarus does not copy whole unpacked arrays.
   always_ff @(posedge gated_clk[1]) begin
-    split_q <= split_rows;
+    for (int c = 0; c < 2; c++) begin
+      for (int r = 0; r < SPLIT_ROWS; r++) begin
+        split_q[c][r] <= split_rows[c][r];
+      end
+    end
   end
 
   always_ff @(posedge gated_clk[1]) begin

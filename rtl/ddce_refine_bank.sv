@@ -123,7 +123,11 @@ module ddce_refine_bank #(
   logic [3:0] kept_above;
 
   assign issue_kept       = store_kept[issue_antenna];
-  assign issue_row        = store_row[issue_antenna][issue_slot];
+  // One variable index per select keeps the code readable to Icarus too.
+  logic [3:0][4:0] issue_antenna_rows;
+
+  assign issue_antenna_rows = store_row[issue_antenna];
+  assign issue_row        = issue_antenna_rows[issue_slot];
   assign issue_start      = !issue_busy && issue_pending[issue_antenna];
   assign issue_read       = issue_busy && issue_kept[issue_slot];
   assign issue_path_end   = issue_read && issue_k == 6'd63 && issue_pass == 3'(PASSES - 1);
@@ -206,7 +210,10 @@ module ddce_refine_bank #(
   logic [5:0] response_bin;
 
   assign {response_first, response_last, response_pass, response_antenna, response_slot} = ref_rsp_tag;
-  assign response_bin = store_bin[response_antenna][response_slot];
+  logic [3:0][5:0] response_antenna_bins;
+
+  assign response_antenna_bins = store_bin[response_antenna];
+  assign response_bin = response_antenna_bins[response_slot];
 
   // Each stage of the response pipeline loads only behind a valid
   // sample, so every stage has its own clock gate.
@@ -281,11 +288,11 @@ module ddce_refine_bank #(
     sample_aligned <= sample_delayed;
   end
 
-  always_comb begin
-    logic [16:0] extended;
-    logic [2:0]  group;
+  for (genvar s = 0; s < 2; s++) begin : g_booth
+    always_comb begin
+      logic [16:0] extended;
+      logic [2:0]  group;
 
-    for (int s = 0; s < 2; s++) begin
       extended = {sample_aligned[16 * s +: 16], 1'b0};
       for (int i = 0; i < 8; i++) begin
         group                = extended[2 * i +: 3];
@@ -368,6 +375,10 @@ module ddce_refine_bank #(
   logic [15:0] gain_power;
   logic        gain_taken;
 
+  logic [3:0][31:0] best_antenna_powers;
+
+  assign best_antenna_powers = store_power[best_antenna];
+
   ddce_refine_gain u_gain (
     .clk         (clk),
     .reset       (reset),
@@ -378,7 +389,7 @@ module ddce_refine_bank #(
     .in_im       (best_im),
     .in_doppler  (best_doppler),
     .in_scale    (store_scale[best_antenna]),
-    .in_power    (store_power[best_antenna][best_slot]),
+    .in_power    (best_antenna_powers[best_slot]),
     .taken       (gain_taken),
     .out_valid   (gain_valid),
     .out_re      (gain_re),
@@ -400,7 +411,12 @@ module ddce_refine_bank #(
   logic       walk_kept;
   logic       walk_emit;
 
-  assign walk_kept  = store_kept[walk_antenna][walk_slot];
+  logic [3:0]      walk_antenna_kept;
+  logic [3:0][4:0] walk_antenna_rows;
+
+  assign walk_antenna_kept = store_kept[walk_antenna];
+  assign walk_antenna_rows = store_row[walk_antenna];
+  assign walk_kept  = walk_antenna_kept[walk_slot];
   assign gain_taken = walk_busy && walk_kept && gain_valid;
   assign walk_emit  = walk_busy && (!walk_kept || gain_valid);
 
@@ -458,7 +474,7 @@ module ddce_refine_bank #(
     if (!walk_kept) begin
       record_data <= {walk_antenna, 63'd0};
     end else begin
-      record_data <= {walk_antenna, store_row[walk_antenna][walk_slot], gain_doppler,
+      record_data <= {walk_antenna, walk_antenna_rows[walk_slot], gain_doppler,
                       gain_re, gain_im, gain_power};
     end
   end
