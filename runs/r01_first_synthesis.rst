@@ -29,9 +29,9 @@ Cell count by unit
 The table gives the cells of each unit from the flow's ``synth_stat.txt``
 (eight SRAM macros included in the window buffer's count and area).
 
-==========================  ======  ==========  ===========
+==========================  ======  ==========  ============
 Unit                        Cells   Area (um2)  Plan (cells)
-==========================  ======  ==========  ===========
+==========================  ======  ==========  ============
 Window capture 0              1,276       174.1        2,000
 Window capture 1              1,164       169.0
 Window buffer (with SRAMs)    2,393    11,275.3        1,500
@@ -46,7 +46,7 @@ Constants crossing            1,324       178.1
 Reset synchronizers              10         1.6
 Top                               9         0.6
 **Total**                    74,300    21,211.0       45,000
-==========================  ======  ==========  ===========
+==========================  ======  ==========  ============
 
 Standard-cell area is 10,204 um2 (the total less the eight macros' 11,007.5
 um2 of Liberty area). The synthesized netlist holds 11,847 flip-flop

@@ -15,4 +15,5 @@ Run  RTL commit    Stage        WNS (ps)    TNS (ps)     Hold     Overflow  DRC 
 R01  fb756b8       synthesis    not timed   not timed    --       --        --     10,204       LANES = 2 (74,300 cells at 3)
 R02  e919397       placement    -30.1       -1,749.8     --       --        --     not kept     transport register on samples
 R03  a564f8c       placement    +16.1       0            -10.5    --        --     9,882        placement closed at 889 ps
+R04  a564f8c       global rt    -343.1      -27,856.0    -92.1    0         --     not kept     re-read SDC after the tree
 ===  ============  ===========  ==========  ===========  =======  ========  =====  ===========  ===============================

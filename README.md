@@ -36,7 +36,8 @@ estimates.
 | Early sign-off on the placed database, both modes | lock, sdc, constrained, exceptions, taps pass | pass | CI rehearsal, `signoff run --early` | ad82f93 |
 | Setup and hold after extraction, both modes | no negative slack | not run yet | | |
 | Static IR drop | at most 3% | not run yet | | |
-| SLVT share | at most 35% of cells | not measured yet | | |
+| SLVT share | at most 35% of cells | 7.18% (4,445 of 61,916, placed) | `make check-vt` on R03 | 5ab3421 |
+| No control output unknown after reset (Icarus, four-state) | none unknown | none in 1,023 core and 91 ring cycles | `make four-state` | 5ab3421 |
 | DRC, LVS | clean | not run yet | | |
 
 ## Status
@@ -48,8 +49,8 @@ floorplan of the plan and the flow through detailed placement with scan flops,
 and placed setup timing at the slow corner.
 
 Open: clock tree, routing, GDS and the full sign-off (`make signoff`), scan
-chain stitching and its shift simulation, the four-state reset simulation,
-coverage, IR drop, the SLVT share and the RTL freeze. Items that the sign-off
+chain stitching and its shift simulation, coverage in CI, IR drop and the
+RTL freeze. Items that the sign-off
 command reports as failing are listed in `signoff/pending` and `tb/pending`.
 
 ## Known weaknesses
@@ -104,11 +105,13 @@ The project needs these tools on the machine:
 | Command | Does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | lock, design, bench and mutants by `signoff`, the model's tests, the unit tests, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | lock, design, bench and mutants by `signoff`, the model's tests, the unit tests, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the SLVT share |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make unit` | the unit testbenches |
+| `make check-vt` | SLVT share of the placed cells, at most 35% |
+| `make four-state` | Icarus reset run from unknown inputs; no control output may stay unknown |
 
 `build/` holds every generated file and is never committed. A clean
 checkout ran `.ci/run` to the end in 24 minutes on 8 threads (commit
