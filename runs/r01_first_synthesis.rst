@@ -30,22 +30,22 @@ The table gives the cells of each unit from the flow's ``synth_stat.txt``
 (eight SRAM macros included in the window buffer's count and area).
 
 ==========================  ======  ==========  ============
-Unit                        Cells   Area (um2)  Plan (cells)
+Unit                         Cells  Area (um2)  Plan (cells)
 ==========================  ======  ==========  ============
-Window capture 0              1,276       174.1        2,000
-Window capture 1              1,164       169.0
-Window buffer (with SRAMs)    2,393    11,275.3        1,500
-FFT reader                      108        12.9
-Doppler transform            19,804     2,835.2       13,000
-Path search                  14,716     2,252.0        7,500
-Refinement bank, LANES = 3   31,751     4,090.6       17,000
-Record output                   666        85.5
-Sequencer                       624        79.8        3,500
-Ring node                       455        56.3
-Constants crossing            1,324       178.1
-Reset synchronizers              10         1.6
-Top                               9         0.6
-**Total**                    74,300    21,211.0       45,000
+Window capture 0             1,276       174.1         2,000
+Window capture 1             1,164       169.0
+Window buffer (with SRAMs)   2,393    11,275.3         1,500
+FFT reader                     108        12.9
+Doppler transform           19,804     2,835.2        13,000
+Path search                 14,716     2,252.0         7,500
+Refinement bank, LANES = 3  31,751     4,090.6        17,000
+Record output                  666        85.5
+Sequencer                      624        79.8         3,500
+Ring node                      455        56.3
+Constants crossing           1,324       178.1
+Reset synchronizers             10         1.6
+Top                              9         0.6
+**Total**                   74,300    21,211.0        45,000
 ==========================  ======  ==========  ============
 
 Standard-cell area is 10,204 um2 (the total less the eight macros' 11,007.5
