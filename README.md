@@ -27,7 +27,7 @@ estimates.
 | Frame period (sustained workload) | at most 9,375 cycles | 9,375 | `signoff --only bench`, `+test=workload` | a564f8c |
 | Latency, last window sample to last record | at most 8,600 cycles | 6,377 | `signoff --only bench`, `+test=workload` | a564f8c |
 | Stall run (30% tready low) | records identical | identical | `+test=stall +seed=1` | a564f8c |
-| Placed setup slack, SS, func, 889 ps | no worse than -44 ps (milestone) | +16.1 ps (estimate) | R03 | a564f8c |
+| Placed setup slack, SS, func, 889 ps | no worse than -44 ps (milestone) | +16.1 ps (estimate); +12.9 ps, TNS 0 on the CI placement of 5ab3421 | R03; CI rehearsal | a564f8c, 5ab3421 |
 | Starting utilization | 53% | 53.1% | R03 | a564f8c |
 | Outline | W = 1.6 H | 262.278 x 163.920 um | R03 | a564f8c |
 | `LANES` | 2 to 4, nearest 50,000 cells | 2 (63,395 cells) | R01, R03 | a564f8c |
@@ -36,7 +36,7 @@ estimates.
 | Early sign-off on the placed database, both modes | lock, sdc, constrained, exceptions, taps pass | pass | CI rehearsal, `signoff run --early` | ad82f93 |
 | Setup and hold after extraction, both modes | no negative slack | not run yet | | |
 | Static IR drop | at most 3% | not run yet | | |
-| SLVT share | at most 35% of cells | 7.18% (4,445 of 61,916, placed) | `make check-vt` on R03 | 5ab3421 |
+| SLVT share | at most 35% of cells | 8.16% (5,079 of 62,249, placed) | CI rehearsal, `make check-vt` | 5ab3421 |
 | No control output unknown after reset (Icarus, four-state) | none unknown | none in 1,023 core and 91 ring cycles | `make four-state` | 5ab3421 |
 | DRC, LVS | clean | not run yet | | |
 
@@ -114,5 +114,5 @@ The project needs these tools on the machine:
 | `make four-state` | Icarus reset run from unknown inputs; no control output may stay unknown |
 
 `build/` holds every generated file and is never committed. A clean
-checkout ran `.ci/run` to the end in 24 minutes on 8 threads (commit
-ad82f93).
+checkout ran `.ci/run` to the end in 22 minutes on 8 threads (commit
+5ab3421).
