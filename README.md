@@ -31,7 +31,7 @@ estimates.
 | Starting utilization | 53% | 53.1% | R03 | a564f8c |
 | Outline | W = 1.6 H | 262.278 x 163.920 um | R03 | a564f8c |
 | `LANES` | 2 to 4, nearest 50,000 cells | 2 (63,395 cells) | R01, R03 | a564f8c |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` | ad82f93 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | CI rehearsal, `signoff --only mutants` | 5ab3421 |
 | RTL coverage (lines, branches) | 90% each | 98.7%, 97.4% | `signoff --only coverage` | ad82f93 |
 | Early sign-off on the placed database, both modes | lock, sdc, constrained, exceptions, taps pass | pass | CI rehearsal, `signoff run --early` | ad82f93 |
 | Setup and hold after extraction, both modes | no negative slack | not run yet | | |
