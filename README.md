@@ -50,8 +50,8 @@ and placed setup timing at the slow corner.
 
 Open: clock tree, routing, GDS and the full sign-off (`make signoff`), scan
 chain stitching and its shift simulation, coverage in CI, IR drop and the
-RTL freeze. Items that the sign-off
-command reports as failing are listed in `signoff/pending` and `tb/pending`.
+RTL freeze. Every check of the CI subset passes, so `signoff/pending` and
+`tb/pending` hold no row yet; the whole sign-off run has not been made.
 
 ## Known weaknesses
 
