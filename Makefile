@@ -24,9 +24,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A stage that runs past 45 minutes, several times its usual time, is not
 # converging and is stopped.
 STAGE_LIMIT = timeout 45m
+ROUTE_LIMIT = timeout 150m
 
-.PHONY: all synth floorplan global-place place early check-floorplan \
-  check-floorplan-case check-vt cells unit four-state ci FORCE
+.PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
+  check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift \
+  signoff ci FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -55,9 +57,19 @@ FLOORPLAN_INPUTS = \
   flow/config.mk\#Floorplan
 
 PLACE_INPUTS = \
+  flow/scan_stitch.tcl \
   flow/endpoint_check.tcl \
   flow/supply_check.tcl \
   flow/config.mk\#Placement
+
+CTS_INPUTS = \
+  flow/cts_pre.tcl \
+  flow/cts_post.tcl \
+  flow/clock_arrival.tcl \
+  flow/config.mk\#Clock\ tree
+
+ROUTE_INPUTS = \
+  flow/config.mk\#Routing\ and\ finishing
 
 # ----------------------------------------------------------------------
 # Flow stages
@@ -67,6 +79,11 @@ synth: $(RESULTS)/1_2_yosys.v
 floorplan: $(RESULTS)/2_floorplan.odb
 global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 $(STAMPS)/synth: FORCE
 	@scripts/stamp.sh $@ $(SYNTH_INPUTS)
@@ -99,6 +116,28 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(STAGE_LIMIT) $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/place $(CTS_INPUTS)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(STAGE_LIMIT) $(ORFS) do-4_1_cts do-4_cts
+
+$(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
+	@scripts/stamp.sh $@ $(STAMPS)/cts $(ROUTE_INPUTS)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route
+	$(STAGE_LIMIT) $(ORFS) do-5_1_grt
+
+# Detailed routing of the flat design takes about an hour on eight threads.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ROUTE_LIMIT) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(STAGE_LIMIT) $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(STAGE_LIMIT) $(ORFS) do-gds
+
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
@@ -121,8 +160,27 @@ check-floorplan-case: $(RESULTS)/3_place.odb
 	  > $(WORK)/check_floorplan_case.log 2>&1
 	grep -q 'FAIL port m_axis_tlast is on the north edge' $(WORK)/check_floorplan_case.log
 
+# The check must fail on a scan flop whose scan input is cut.
+check-floorplan-chain-case: $(RESULTS)/3_place.odb
+	! FLOORPLAN_CASE=$(CURDIR)/tests/cases/floorplan_broken_chain.tcl $(CHECK_FLOORPLAN) \
+	  > $(WORK)/check_floorplan_chain_case.log 2>&1
+	grep -qF 'FAIL the SI pin of u_capture_0/port_data\[14\]$$_DFF_P_ is open' $(WORK)/check_floorplan_chain_case.log
+	grep -q 'FAIL chain [0-7] does not run' $(WORK)/check_floorplan_chain_case.log
+
 check-vt: $(RESULTS)/3_place.odb
 	DB=$(PLACED_DB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl
+
+# The final database against the same floorplan and scan targets, and its
+# SLVT share.
+FINAL_DB = $(abspath $(RESULTS)/6_final.odb)
+
+check-final: $(RESULTS)/6_final.odb
+	PLACED_DB=$(FINAL_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+	DB=$(FINAL_DB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl
+
+# Shift through every chain of the final netlist.
+scan-shift: $(RESULTS)/6_final.odb
+	scripts/scan_shift.sh $(RESULTS)/6_final.v build/scan_shift
 
 # Unit testbenches against the model and their protocols.
 unit:
@@ -143,11 +201,29 @@ cells: $(RESULTS)/1_synth.odb
 # The flow's own metric reports take about two minutes a stage and judge
 # nothing, so CI leaves them out.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/signoff -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/signoff -j $(NUM_CORES)
 	python3 -m unittest discover -s model
 	scripts/unit_tests.sh build/ci/unit
 	$(MAKE) place SKIP_REPORT_METRICS=1
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/ci/early -j $(NUM_CORES)
-	$(MAKE) check-floorplan check-floorplan-case check-vt
+	$(MAKE) check-floorplan check-floorplan-case check-floorplan-chain-case check-vt
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# Every check of the sign-off command on the final layout, then the
+# project's own scripts. Each runs whatever the others gave, and the target
+# fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	scripts/signoff_figures.py build/signoff/konya_ddce/report.json || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) check-final || status=1; \
+	exit $$status
 
 FORCE:

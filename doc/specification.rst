@@ -685,6 +685,16 @@ model's 50 ps with its 10% derate, which makes this figure an
 estimate. The channels keep room for hold buffers where the offset falls
 short (Konya-DDCE Design Review, finding R8).
 
+The SRAM clock pins sit at the north end of the wall, some 80 um from the
+register tree in the logic band. The flow therefore takes them off the
+clock net before the tree is built and, once it is built, gives each
+facing pair one buffer in its channel beside the two pins. That buffer
+is fed from the nearest buffer of the free ``core_clk`` tree that leads
+the register mean by enough for both pins to lead it by 65 ps at the fast
+corner at placement, which leaves 5 ps for routing. Each branch behind a
+clock gate is balanced against the free branches by the tree builder,
+and the flow reports the gated and free arrivals at both corners.
+
 
 8. Test
 =======
@@ -693,11 +703,23 @@ short (Konya-DDCE Design Review, finding R8).
 ---------------
 
 The design uses full scan with eight chains. Chains 0 to 6 are on
-``core_clk`` and chain 7 is on ``ring_clk``. No chain crosses a clock
-domain or ends on the first stage of a synchronizer. The flow replaces
-the flops with ``SDFHx1`` scan flops and stitches the chains by location
-after global placement. The RTL ties ``scan_out`` low. The
-test enable of the clock gates is ``scan_en``.
+``core_clk`` and chain 7 is on ``ring_clk``, so no chain crosses a clock
+domain and none needs a lock-up latch. The flow replaces every flop by an
+``SDFH`` scan flop of the same drive before placement, except the first
+stage of each of the eight synchronizers, which stays a plain flop so
+that its only input is the signal from the other domain. The test enable
+of every clock gate is ``scan_en``, so the gated branches shift too.
+
+The chains are stitched by location after global placement. The
+``core_clk`` flops are divided into seven stripes of equal count from
+west to east, and each chain runs north through the west half of its
+stripe and south through the east half, in bands 5 um high, so that both
+of its ends lie near the scan pins in the west third of the south edge.
+Chain 7 runs through the ``ring_clk`` flops in the same bands. The scan
+flop has only an inverted output (``QN``), so every link inverts, and a
+chain of ``n`` flops gives its input at ``scan_out`` after ``n`` shift
+cycles, inverted when ``n`` is odd. Each scan port has its own buffer.
+The RTL ties ``scan_out`` low, and the flow removes those tie cells.
 
 8.2 Modes
 ---------

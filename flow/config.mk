@@ -58,5 +58,26 @@ export POST_PDN_TCL          = $(DDCE_ROOT)/flow/supply_check.tcl
 # ----------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(DDCE_ROOT)/flow/endpoint_check.tcl
+export POST_GLOBAL_PLACE_TCL = $(DDCE_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(DDCE_ROOT)/flow/endpoint_check.tcl
 export POST_DETAIL_PLACE_TCL = $(DDCE_ROOT)/flow/supply_check.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(DDCE_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(DDCE_ROOT)/flow/cts_post.tcl
+
+# Repair waits for the project's hook, which reads the constraints again
+# once the tree is built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7

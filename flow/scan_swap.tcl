@@ -5,11 +5,19 @@
 set block       [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped     0
+set kept        0
 
 # Each scan flop keeps the name, drive and threshold of the flop it
 # replaces. SI takes the flop's own QN until the chains are stitched after
 # global placement, which loads each output as its chain will.
 foreach inst [$block getInsts] {
+
+  # A synchronizer's first stage stays a plain flop, so that no shift path
+  # ends on it and its only input is the foreign signal.
+  if {[string match "*_sync*stage1*" [$inst getName]]} {
+    incr kept
+    continue
+  }
   if {![regsub {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] {SDFH\1} scan_name]} {
     continue
   }
@@ -28,4 +36,4 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-utl::report "Scan: $swapped flops swapped for SDFH"
+utl::report "Scan: $swapped flops swapped for SDFH, $kept synchronizer first stages kept"

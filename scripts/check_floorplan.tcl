@@ -131,6 +131,36 @@ foreach net [$block getNets] {
   }
 }
 
+# Signal wires, once routed, keep out of it below M8 as well.
+set shape [odb::dbShape]
+set routed_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set box [$shape getBox]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getRoutingLevel] <= 7 && [overlaps $block $box $keepout]} {
+      fail "[$net getName] has a wire on [$layer getName] in the keep-out"
+      break
+    }
+  }
+}
+puts "routed signal nets $routed_nets"
+
 # ----------------------------------------------------------------------
 # SRAM wall
 # ----------------------------------------------------------------------
@@ -239,40 +269,129 @@ foreach variable {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
 }
 
 # ----------------------------------------------------------------------
-# Scan flops
+# Scan flops and chains
 # ----------------------------------------------------------------------
 
-# Every flop is a scan flop whose SE is fed, through buffers only, from
-# scan_en.
-set scan_flops 0
+# The net that a pin is fed from, through buffers and inverter pairs. The
+# count of inverters passed is kept in the caller's inversions.
+proc source_net {net inversions_name} {
+  upvar 1 $inversions_name inversions
+  while {$net ne "NULL" && [$net getBTerms] eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# The clock port of a register, through buffers, inverters and clock gates.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[$net getBTerms] ne ""} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc port_of {net} {
+  if {$net eq "NULL" || [$net getBTerms] eq ""} {
+    return ""
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Every flop is a scan flop whose SE comes from scan_en through buffers,
+# except the first stage of each synchronizer, which must stay plain. The
+# clock gates' test enables come from scan_en as well.
+set scan_flops {}
+set next_flop {}
 foreach inst [$block getInsts] {
+  set name   [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match DFF* $master]} {
-    fail "[$inst getName] is a $master, not a scan flop"
+  set first_stage [string match "*_sync*stage1*" $name]
+  if {[string match DFF* $master] && !$first_stage} {
+    fail "$name is a $master, not a scan flop"
+  }
+  if {[string match SDFH* $master] && $first_stage} {
+    fail "synchronizer first stage $name is a scan flop"
+  }
+  if {[string match ICG* $master]} {
+    set inversions 0
+    if {[port_of [source_net [[$inst findITerm SE] getNet] inversions]] ne "scan_en" || $inversions % 2} {
+      fail "the SE pin of clock gate $name is not fed from scan_en"
+    }
   }
   if {![string match SDFH* $master]} {
     continue
   }
-  incr scan_flops
-  set net [[$inst findITerm SE] getNet]
-  while {$net ne "NULL" && [$net getBTerms] eq ""} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set net NULL
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
+  lappend scan_flops $inst
+  set inversions 0
+  if {[port_of [source_net [[$inst findITerm SE] getNet] inversions]] ne "scan_en" || $inversions % 2} {
+    fail "the SE pin of $name is not fed from scan_en"
   }
-  if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} {
-    fail "the SE pin of [$inst getName] is not fed from scan_en"
-  }
-  if {[[$inst findITerm SI] getNet] eq "NULL"} {
-    fail "the SI pin of [$inst getName] is open"
+  set inversions 0
+  set from [source_net [[$inst findITerm SI] getNet] inversions]
+  if {$from eq "NULL"} {
+    fail "the SI pin of $name is open"
+  } elseif {[dict exists $next_flop $from]} {
+    fail "the chain forks at [$from getName]"
+  } else {
+    dict set next_flop $from $inst
   }
 }
-puts "scan flops $scan_flops"
-if {$scan_flops == 0} {
+puts "scan flops [llength $scan_flops]"
+if {![llength $scan_flops]} {
   fail "the design has no scan flops"
+}
+
+# Eight chains, from scan_in[i] to scan_out[i], each in one clock domain:
+# core_clk for chains 0 to 6 and ring_clk for chain 7.
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set clock [expr {$chain < 7 ? "core_clk" : "ring_clk"}]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  while {$net ne "NULL" && [dict exists $next_flop $net] && $length <= [llength $scan_flops]} {
+    set inst [dict get $next_flop $net]
+    if {[clock_port [[$inst findITerm CLK] getNet]] ne $clock} {
+      fail "[$inst getName] in chain $chain is not clocked by $clock"
+    }
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  set inversions 0
+  set out_driver [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
+  set end_net NULL
+  if {$out_driver ne "NULL" && [string match BUF* [[[$out_driver getInst] getMaster] getName]]} {
+    set end_net [source_net [[[$out_driver getInst] findITerm A] getNet] inversions]
+  }
+  if {$length == 0 || $end_net ne $net} {
+    fail "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
+  }
+  puts "chain $chain: $length flops on $clock"
+  incr chained $length
+}
+if {$chained != [llength $scan_flops]} {
+  fail "[expr {[llength $scan_flops] - $chained}] scan flops are on no chain"
 }
 
 # ----------------------------------------------------------------------

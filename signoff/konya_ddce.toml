@@ -35,3 +35,34 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in before placement and the chains are stitched after it"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_const_cdc.ack", "u_const_cdc.active_valid", "u_const_cdc.fetch", "u_const_cdc.offer", "u_const_cdc.status_ack", "u_const_cdc.status_req"]
+reason = "handshake levels of the constants and status transfers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1"]
+reason = "core reset pin, asynchronous, sampled by a two-flop synchronizer that gives the synchronous core reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.stage1"]
+reason = "ring reset pin, asynchronous, sampled by a two-flop synchronizer that gives the synchronous ring reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_const_cdc.committed_set"]
+reason = "the committed set is held from the offer until its acknowledge, and the core copies it only on the synchronized offer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_const_cdc.status_hold"]
+reason = "the status words are held while status_req is high, and the ring side loads them only on the synchronized request"
