@@ -97,9 +97,12 @@ set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[7]}]
 # ----------------------------------------------------------------------
 
 # Each reset pin is sampled by its own two-flop synchronizer and may change
-# in any cycle. Bound it to one period of its clock, outside delay included,
-# and drop its hold check.
-set_max_delay 889   -ignore_clock_latency -from [get_ports core_rst_n]
+# in any cycle, so its hold check is dropped and its delay is only bounded.
+# The outside delay counts from the registers' mean clock arrival, about
+# half a core period once the tree is built, and the bound ignores only the
+# capture clock. Two core periods therefore leave about one period for the
+# wire to the synchronizer. The ring period holds the ring reset.
+set_max_delay 1778  -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

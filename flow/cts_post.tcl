@@ -75,8 +75,10 @@ foreach pair {0 1 2 3} {
 
 # Each pair's buffer goes on the nearest tree buffer that leads the
 # registers by the pair's need at the fast corner, starting at 100 ps. A
-# pair whose pins lead by less than 65 ps, which leaves 5 ps for routing,
-# moves to an earlier tree buffer by the shortfall and tries again.
+# lead beyond the need counts as 2 um of wire per ps, because it is taken
+# from the setup of the SRAM inputs. A pair whose pins lead by less than
+# 65 ps, which leaves 5 ps for routing, moves to an earlier tree buffer by
+# the shortfall and tries again.
 set done {}
 for {set round 0} {$round < 5 && [dict size $done] < 4} {incr round} {
   dict for {pair entry} $pair_buffers {
@@ -92,7 +94,7 @@ for {set round 0} {$round < 5 && [dict size $done] < 4} {incr round} {
         continue
       }
       lassign [$source getLocation] source_x source_y
-      set cost [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu) + 0.5 * ($early - $need)}]
+      set cost [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu) + 2.0 * ($early - $need)}]
       if {$best eq "" || $cost < [lindex $best 1]} {
         set best [list $source $cost $early]
       }
@@ -132,6 +134,141 @@ for {set round 0} {$round < 5 && [dict size $done] < 4} {incr round} {
 if {[dict size $done] < 4} {
   utl::error FLW 944 "[expr {4 - [dict size $done]}] SRAM pairs lead the registers by less than 65 ps at the fast corner."
 }
+
+# ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+# The port registers stand at the west and east edges, at the ends of the
+# tree's longest branches, and the tree builder leaves them some 45 ps
+# after the register mean, where port budgets need them within 30 ps. The
+# branch buffer above their leaf buffers is moved to another node of the
+# free tree, in up to three rounds.
+set port_registers {}
+set nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match "s?_axis_*" [$bterm getName]] || [string match "m_axis_*" [$bterm getName]]} {
+    lappend nets [list [$bterm getNet] [$bterm getIoType] 0]
+  }
+}
+while {[llength $nets]} {
+  set nets [lassign $nets item]
+  lassign $item net direction depth
+  if {$net eq "NULL" || $depth > 40} {
+    continue
+  }
+  set iterms {}
+  if {$direction eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend iterms $iterm
+      }
+    }
+  } else {
+    lappend iterms [$net getFirstOutput]
+  }
+  foreach iterm $iterms {
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "SDFH*" $master]} {
+      dict set port_registers [$inst getName] $inst
+    } elseif {[string match "BUF*" $master] || [string match "INV*" $master]} {
+      set next [$inst findITerm [expr {$direction eq "INPUT" ? "Y" : "A"}]]
+      lappend nets [list [$next getNet] $direction [expr {$depth + 1}]]
+    }
+  }
+}
+
+# Free tree buffers below an instance, itself included.
+proc tree_below {inst} {
+  set below [list $inst]
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match "BUF*" [[$load getMaster] getName]]} {
+        lappend below $load
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $below
+}
+
+proc driver_of {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set slow_mean [register_arrival slow]
+  set fast_mean [register_arrival fast]
+
+  # Lateness of the port registers under each branch buffer at each
+  # corner, in ps.
+  set branches {}
+  dict for {name inst} $port_registers {
+    set leaf [driver_of [$inst findITerm CLK]]
+    set branch [driver_of [$leaf findITerm A]]
+    if {$branch eq "NULL" || [lsearch -exact $tree_buffers $branch] < 0} {
+      continue
+    }
+    set arrival [pin_arrival $name/CLK]
+    dict lappend branches $branch [list \
+      [expr {[dict get $arrival slow] * 1e12 - $slow_mean}] \
+      [expr {[dict get $arrival fast] * 1e12 - $fast_mean}]]
+  }
+
+  # The new source of a branch is the tree buffer that leaves the least
+  # lateness at the worse corner, counting 0.2 ps for each um of wire.
+  set moved 0
+  dict for {branch lateness} $branches {
+    set slow_late [expr {[tcl::mathop::+ {*}[lmap entry $lateness { lindex $entry 0 }]] / [llength $lateness]}]
+    set fast_late [expr {[tcl::mathop::+ {*}[lmap entry $lateness { lindex $entry 1 }]] / [llength $lateness]}]
+    if {abs($slow_late) <= 15.0 && abs($fast_late) <= 15.0} {
+      continue
+    }
+    set source [driver_of [$branch findITerm A]]
+    set source_arrival [pin_arrival [$source getName]/Y]
+    set below [tree_below $branch]
+    lassign [$branch getLocation] x y
+    set best ""
+    foreach candidate $tree_buffers {
+      if {[lsearch -exact $below $candidate] >= 0} {
+        continue
+      }
+      set arrival [pin_arrival [$candidate getName]/Y]
+      set slow_left [expr {$slow_late - ([dict get $source_arrival slow] - [dict get $arrival slow]) * 1e12}]
+      set fast_left [expr {$fast_late - ([dict get $source_arrival fast] - [dict get $arrival fast]) * 1e12}]
+      lassign [$candidate getLocation] candidate_x candidate_y
+      set distance [expr {(abs($x - $candidate_x) + abs($y - $candidate_y)) / double($dbu)}]
+      set cost [expr {max(abs($slow_left), abs($fast_left)) + 0.2 * $distance}]
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $candidate $cost]
+      }
+    }
+    set candidate [lindex $best 0]
+    if {$candidate eq $source} {
+      continue
+    }
+    set input [$branch findITerm A]
+    $input disconnect
+    $input connect [[$candidate findITerm Y] getNet]
+    utl::report [format "Clock: port branch %s, %d port registers %.1f ps (slow) and %.1f ps (fast) late, moved from %s to %s" \
+      [$branch getName] [llength $lateness] $slow_late $fast_late [$source getName] [$candidate getName]]
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+}
+
+report_clock_offsets
 
 # ----------------------------------------------------------------------
 # Timing repair
