@@ -577,19 +577,23 @@ one third of the width by 0.2 of the height, or 1/15 of the outline, so::
     W H = (A_cells + 11,236 um²) / 0.4947
 
 At 6,000 um² of cells, for example, the outline is about 236 x 148 um.
-The outline is fixed at RTL freeze, and its values are given in the
-following table.
+The flow applies the formula to the core and adds the core margins
+around it. The outline is fixed at RTL freeze, and the following table
+gives its values for the frozen netlist, as the floorplan of run R05
+(runs/r05_first_full_pass.rst) measured them.
 
-=======================  ==========================  ================
-Quantity                 Rule                        Value
-=======================  ==========================  ================
-``LANES``                nearest 50,000 cells        not frozen yet
-``A_cells``              first synthesis with scan   not frozen yet
-Outline area ``W H``     formula above               not frozen yet
-Height ``H``             ``sqrt(W H / 1.6)``         not frozen yet
-Width ``W``              ``1.6 H``                   not frozen yet
-Keep-out                 ``W/3`` x ``0.2 H``         not frozen yet
-=======================  ==========================  ================
+=======================  ==================================  ========================
+Quantity                 Rule                                Value
+=======================  ==================================  ========================
+``LANES``                nearest 50,000 cells                2
+``A_cells``              floorplan netlist with scan flops   9,819 um² (63,767 cells)
+Core                     formula above                       261.468 x 162.810 um
+Width ``W``              core and margins, ``1.6 H``         262.548 um
+Height ``H``             core and margins                    164.064 um
+Die area ``W H``                                             43,075 um²
+Keep-out                 ``W/3`` x ``0.2 H``, on the grid    x 87.480 to 175.068 um,
+                                                             y 0 to 32.940 um
+=======================  ==================================  ========================
 
 7.2 Keep-out
 ------------
@@ -609,7 +613,12 @@ halves of a bank face one 14-um channel. The channel holds the bank's
 read select, write fan-out, registers and hold buffers. Antenna 0's
 banks are the two western pairs and antenna 1's the two eastern pairs,
 with a 10-um gap between the groups for the ring pins. From west to
-east the order is index 0, 1, 2, 3, gap, 4, 5, 6, 7.
+east the order is index 0, 1, 2, 3, gap, 4, 5, 6, 7. The wall stands
+within half a strap pitch (2.7 um) of the middle of the outline, at the
+place where each column of SRAM pins is furthest from the M5 straps of
+the power grid, because a strap over a pin column leaves the router no
+way down to those pins. At the frozen outline the wall starts at
+x = 32.886 um and every pin column is 0.374 um clear of a strap.
 
 A 14-um channel has about 390 M3 tracks (36-nm pitch) and 290 M5 tracks
 (48-nm pitch) for the bank's 540 or so pin nets, most of which end in the
@@ -753,7 +762,7 @@ last window sample to its last record). The specification's limits hold
 them to 9,375 and 8,600. The runs that cover each hazard are listed in
 the Konya-DDCE Design Review.
 
-No testbench run, synthesis or placement has been made yet. The
-schedule figures of section 3 are derived from the data flow and are to
-be measured by the workload run. Figures that rest on the
-SRAM's single typical timing view carry a 10% derate and are estimates.
+The measured frame period and latency, and every other figure of the
+implementation, are given with the run that made them in the README and
+in runs/. Figures that rest on the SRAM's single typical timing view
+carry a 10% derate and are estimates.

@@ -34,21 +34,57 @@ set master      [[dict get $srams 0] getMaster]
 set sram_width  [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 set wall_width  [expr {8 * $sram_width + 4 * $channel + $gap}]
-set wall_x      [expr {round(($width - $wall_width) / 2 / 0.054) * 0.054}]
 set wall_y      [expr {double([$core yMax]) / $dbu - $sram_height}]
 
-set x $wall_x
+# Offset of each SRAM from the west end of the wall, and of its pin edge:
+# the east edge of a mirrored SRAM, the west edge of an upright one.
+set offsets {}
+set pin_edges {}
+set x 0.0
 foreach idx {0 1 2 3 4 5 6 7} {
-  set orient [expr {$idx % 2 ? "R0" : "MY"}]
-  place_macro -macro_name [[dict get $srams $idx] getName] \
-    -location [list $x $wall_y] -orientation $orient -exact
-  [dict get $srams $idx] setPlacementStatus LOCKED
+  lappend offsets $x
+  lappend pin_edges [expr {$idx % 2 ? $x : $x + $sram_width}]
   set x [expr {$x + $sram_width}]
   switch $idx {
     0 - 2 - 4 - 6 { set x [expr {$x + $channel}] }
-    3             { set gap_x $x; set x [expr {$x + $gap}] }
+    3             { set gap_offset $x; set x [expr {$x + $gap}] }
   }
 }
+
+# The M5 strap pairs of the grid (pdn.tcl) run from x = 0.3 um to 0.612 um
+# in every 5.4 um. A pair over a column of SRAM pins leaves the router only
+# sideways M4 access to them, which failed on one column (DRT-0255). The
+# wall moves from the centre by less than half a strap pitch, to the place
+# where every pin edge is furthest from a strap pair.
+set strap_pitch 5.4
+set strap_from  0.3
+set strap_width 0.312
+set centre_x    [expr {($width - $wall_width) / 2}]
+set best        ""
+for {set step -50} {$step <= 50} {incr step} {
+  set x [expr {(round($centre_x / 0.054) + $step) * 0.054}]
+  set clearance $strap_pitch
+  foreach edge $pin_edges {
+    set position [expr {fmod($x + $edge - $strap_from + 10 * $strap_pitch, $strap_pitch)}]
+    set distance [expr {$position <= $strap_width ? 0.0 : min($position - $strap_width, $strap_pitch - $position)}]
+    set clearance [expr {min($clearance, $distance)}]
+  }
+  if {$best eq "" || $clearance > [lindex $best 1] + 1e-6 ||
+      (abs($clearance - [lindex $best 1]) <= 1e-6 && abs($x - $centre_x) < abs([lindex $best 0] - $centre_x))} {
+    set best [list $x $clearance]
+  }
+}
+lassign $best wall_x clearance
+utl::report [format "SRAM wall at x = %.3f um, %.3f um from the centre, pin edges %.3f um clear of the M5 straps" \
+  $wall_x [expr {$wall_x - $centre_x}] $clearance]
+
+foreach idx {0 1 2 3 4 5 6 7} offset $offsets {
+  set orient [expr {$idx % 2 ? "R0" : "MY"}]
+  place_macro -macro_name [[dict get $srams $idx] getName] \
+    -location [list [expr {$wall_x + $offset}] $wall_y] -orientation $orient -exact
+  [dict get $srams $idx] setPlacementStatus LOCKED
+}
+set gap_x [expr {$wall_x + $gap_offset}]
 
 # ----------------------------------------------------------------------
 # Macro legality
