@@ -27,7 +27,7 @@ STAGE_LIMIT = timeout 45m
 ROUTE_LIMIT = timeout 150m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
-  check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift \
+  check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case \
   signoff ci FORCE
 all: place
 
@@ -182,6 +182,11 @@ check-final: $(RESULTS)/6_final.odb
 scan-shift: $(RESULTS)/6_final.odb
 	scripts/scan_shift.sh $(RESULTS)/6_final.v build/scan_shift
 
+# The shift check must fail on a chain link tied low and on a scan flop
+# with its scan enable tied low.
+scan-shift-case: $(RESULTS)/6_final.odb
+	tests/cases/scan_broken_link.sh $(RESULTS)/6_final.v build/scan_shift_case
+
 # Unit testbenches against the model and their protocols.
 unit:
 	scripts/unit_tests.sh build/unit
@@ -222,6 +227,7 @@ signoff: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	scripts/signoff_figures.py build/signoff/konya_ddce/report.json || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) scan-shift-case || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) check-final || status=1; \
 	exit $$status

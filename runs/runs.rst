@@ -16,4 +16,5 @@ R01  fb756b8       synthesis    not timed   not timed    --       --        --  
 R02  e919397       placement    -30.1       -1,749.8     --       --        --     not kept     transport register on samples
 R03  a564f8c       placement    +16.1       0            -10.5    --        --     9,882        placement closed at 889 ps
 R04  a564f8c       global rt    -343.1      -27,856.0    -92.1    0         --     not kept     re-read SDC after the tree
+R05  5ab3421       detail rt    -49.4       -49.4        +10.0    0         --     10,915       straps off SRAM pins, reset bound
 ===  ============  ===========  ==========  ===========  =======  ========  =====  ===========  ===============================
