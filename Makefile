@@ -27,7 +27,7 @@ STAGE_LIMIT = timeout 45m
 ROUTE_LIMIT = timeout 150m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
-  check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case \
+  check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case clock-report \
   signoff ci FORCE
 all: place
 
@@ -178,6 +178,11 @@ check-final: $(RESULTS)/6_final.odb
 	PLACED_DB=$(FINAL_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 	DB=$(FINAL_DB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl
 
+# Register, gated-branch and SRAM clock arrivals of the routed design at
+# both corners.
+clock-report: $(RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
+
 # Shift through every chain of the final netlist.
 scan-shift: $(RESULTS)/6_final.odb
 	scripts/scan_shift.sh $(RESULTS)/6_final.v build/scan_shift
@@ -230,6 +235,7 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) scan-shift-case || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) check-final || status=1; \
+	$(MAKE) clock-report || status=1; \
 	exit $$status
 
 FORCE:

@@ -158,8 +158,12 @@ module ddce_fft_cmul #(
   assign select_negative[1][0] = cosine_negative_q;
   assign select_negative[1][1] = ~sine_negative_q;
 
+  // The registers of this unit are packed arrays. Synthesis turns an
+  // unpacked register array written in parallel into a memory, merges its
+  // words and renames the bits, so the netlist's registers no longer match
+  // the RTL's names in the equivalence proof.
   logic [SUM_WIDTH-1:0] split_rows [2][SPLIT_ROWS];
-  logic [SUM_WIDTH-1:0] split_q    [2][SPLIT_ROWS];
+  logic [1:0][SPLIT_ROWS-1:0][SUM_WIDTH-1:0] split_q;
   logic [SUM_WIDTH-1:0] final_rows [2][2];
   logic [5:0]           tree_position;
 
@@ -268,13 +272,13 @@ module ddce_fft_cmul #(
   localparam int MIDDLE = OUT_WIDTH / 2;
   localparam int TOP    = OUT_WIDTH - MIDDLE;
 
-  logic                 low_carry_q   [2];
-  logic                 next_carry_q  [2];
-  logic                 next_ones_q   [2];
-  logic [MIDDLE:0]      middle_q      [2];
-  logic [TOP-1:0]       top_q         [2];
-  logic [OUT_WIDTH-1:0] product       [2];
-  logic [5:0]           sum_position;
+  logic [1:0]             low_carry_q;
+  logic [1:0]             next_carry_q;
+  logic [1:0]             next_ones_q;
+  logic [1:0][MIDDLE:0]   middle_q;
+  logic [1:0][TOP-1:0]    top_q;
+  logic [OUT_WIDTH-1:0]   product [2];
+  logic [5:0]             sum_position;
 
   for (genvar c = 0; c < 2; c++) begin : g_segment
     logic [8:0]      low_sum;
