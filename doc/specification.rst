@@ -618,7 +618,10 @@ within half a strap pitch (2.7 um) of the middle of the outline, at the
 place where each column of SRAM pins is furthest from the M5 straps of
 the power grid, because a strap over a pin column leaves the router no
 way down to those pins. At the frozen outline the wall starts at
-x = 32.886 um and every pin column is 0.374 um clear of a strap.
+x = 32.886 um and every pin column is 0.374 um clear of a strap. The
+SRAM's pins lie on its own 0.048-um grid, so the wall stands on a
+multiple of the M4 track pitch, 6 nm below the core's north edge, which
+puts every SRAM pin on an M4 track.
 
 A 14-um channel has about 390 M3 tracks (36-nm pitch) and 290 M5 tracks
 (48-nm pitch) for the bank's 540 or so pin nets, most of which end in the

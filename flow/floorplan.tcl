@@ -34,7 +34,14 @@ set master      [[dict get $srams 0] getMaster]
 set sram_width  [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
 set wall_width  [expr {8 * $sram_width + 4 * $channel + $gap}]
-set wall_y      [expr {double([$core yMax]) / $dbu - $sram_height}]
+
+# The SRAM's pins lie 0.012 um off a multiple of the 0.048-um M4 pitch from
+# its origin, and the M4 tracks start at 0.012 um. The wall therefore
+# stands on a multiple of the pitch, up to one pitch below the core's north
+# edge. Pins off their tracks (DRT-0419) left the router without a way
+# into some of them (DRT-0255).
+set m4_pitch    0.048
+set wall_y      [expr {floor((double([$core yMax]) / $dbu - $sram_height) / $m4_pitch + 1e-6) * $m4_pitch}]
 
 # Offset of each SRAM from the west end of the wall, and of its pin edge:
 # the east edge of a mirrored SRAM, the west edge of an upright one.

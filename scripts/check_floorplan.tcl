@@ -167,7 +167,7 @@ puts "routed signal nets $routed_nets"
 
 # idx = 4a + 2p + h: west halves mirrored, east halves upright, pairs facing
 # 14-um channels, the antenna groups 10 um apart, flush with the core's
-# north edge.
+# north edge to within one M4 pitch, on which the pins then lie.
 set srams {}
 foreach inst [$block getInsts] {
   if {[regexp {u_bank_([0-7])[./]u_ram$} [$inst getName] -> idx]} {
@@ -184,8 +184,11 @@ if {[dict size $srams] != 8} {
     if {[$inst getOrient] ne $orient} {
       fail "SRAM $idx is [$inst getOrient], not $orient"
     }
-    if {[$box yMax] != [$core yMax]} {
-      fail "SRAM $idx is not flush with the north edge of the core"
+    if {[$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] >= 48 * [$block getDbUnitsPerMicron] / 1000} {
+      fail "SRAM $idx is not flush with the north edge of the core, within one M4 pitch"
+    }
+    if {[$box yMin] % (48 * [$block getDbUnitsPerMicron] / 1000) != 0} {
+      fail "SRAM $idx does not stand on the M4 track pitch, so its pins are off their tracks"
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       fail "SRAM $idx is not fixed"
