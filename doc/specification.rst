@@ -578,20 +578,20 @@ one third of the width by 0.2 of the height, or 1/15 of the outline, so::
 
 At 6,000 um² of cells, for example, the outline is about 236 x 148 um.
 The flow applies the formula to the core and adds the core margins
-around it. The outline is fixed at RTL freeze, and the following table
-gives its values for the frozen netlist, as the floorplan of run R05
-(runs/r05_first_full_pass.rst) measured them.
+around it. The outline is fixed at RTL freeze, which has not been
+declared yet. The following table gives its values for the netlist of
+commit b54a03e, as the floorplan of run R08 measured them.
 
 =======================  ==================================  ========================
 Quantity                 Rule                                Value
 =======================  ==================================  ========================
 ``LANES``                nearest 50,000 cells                2
-``A_cells``              floorplan netlist with scan flops   9,819 um² (63,767 cells)
-Core                     formula above                       261.468 x 162.810 um
-Width ``W``              core and margins, ``1.6 H``         262.548 um
-Height ``H``             core and margins                    164.064 um
-Die area ``W H``                                             43,075 um²
-Keep-out                 ``W/3`` x ``0.2 H``, on the grid    x 87.480 to 175.068 um,
+``A_cells``              floorplan netlist with scan flops   9,773 um² (63,373 cells)
+Core                     formula above                       261.198 x 162.540 um
+Width ``W``              core and margins, ``1.6 H``         262.278 um
+Height ``H``             core and margins                    163.920 um
+Die area ``W H``                                             42,993 um²
+Keep-out                 ``W/3`` x ``0.2 H``, on the grid    x 87.372 to 174.852 um,
                                                              y 0 to 32.940 um
 =======================  ==================================  ========================
 
@@ -617,11 +617,12 @@ east the order is index 0, 1, 2, 3, gap, 4, 5, 6, 7. The wall stands
 within half a strap pitch (2.7 um) of the middle of the outline, at the
 place where each column of SRAM pins is furthest from the M5 straps of
 the power grid, because a strap over a pin column leaves the router no
-way down to those pins. At the frozen outline the wall starts at
+way down to those pins. At the current outline the wall starts at
 x = 32.886 um and every pin column is 0.374 um clear of a strap. The
 SRAM's pins lie on its own 0.048-um grid, so the wall stands on a
-multiple of the M4 track pitch, 6 nm below the core's north edge, which
-puts every SRAM pin on an M4 track.
+multiple of the M4 track pitch, up to one pitch below the core's north
+edge (24 nm at the current outline), which puts every SRAM pin on an M4
+track.
 
 A 14-um channel has about 390 M3 tracks (36-nm pitch) and 290 M5 tracks
 (48-nm pitch) for the bank's 540 or so pin nets, most of which end in the
