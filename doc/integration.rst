@@ -123,6 +123,25 @@ with ``scan_en``. Chains 0 to 6 shift on ``core_clk`` and chain 7 on
 ``ring_clk``. In ``shift`` both clocks run at 4 ns with ``scan_en`` at 1.
 ``scan_en`` must be 0 in functional operation.
 
+Every link of a chain inverts, so a bit shifted in appears at
+``scan_out`` after as many shift cycles as the chain has flops, inverted
+when that number is odd. The chains of the layout of run R08 are given in
+the following table. The first stages of the eight synchronizers are not
+scan flops.
+
+=====  ==========  =====  ============
+Chain  Clock       Flops  At scan_out
+=====  ==========  =====  ============
+0      core_clk    1630   as shifted
+1      core_clk    1630   as shifted
+2      core_clk    1631   inverted
+3      core_clk    1630   as shifted
+4      core_clk    1631   inverted
+5      core_clk    1630   as shifted
+6      core_clk    1631   inverted
+7      ring_clk    185    inverted
+=====  ==========  =====  ============
+
 
 7. Hand-off views
 =================

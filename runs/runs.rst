@@ -10,13 +10,14 @@ slack is at the slow corner in the functional mode (ideal clocks before
 the tree), hold is at the fast corner once the tree is built, and the area
 is the standard-cell area.
 
-===  ============  ===========  ==========  ===========  =======  ========  =====  ===========  ===============================
-Run  RTL commit    Stage        WNS (ps)    TNS (ps)     Hold     Overflow  DRC    Area (um2)   Decision
-===  ============  ===========  ==========  ===========  =======  ========  =====  ===========  ===============================
-R01  fb756b8       synthesis    not timed   not timed    --       --        --     10,204       LANES = 2 (74,300 cells at 3)
-R02  e919397       placement    -30.1       -1,749.8     --       --        --     not kept     transport register on samples
-R03  a564f8c       placement    +16.1       0            -10.5    --        --     9,882        placement closed at 889 ps
-R04  a564f8c       global rt    -343.1      -27,856.0    -92.1    0         --     not kept     re-read SDC after the tree
-R05  5ab3421       detail rt    -49.4       -49.4        +10.0    0         --     10,915       straps off SRAM pins, reset bound
-R06  5ab3421       detail rt    +0.1        0            +10.0    0         --     not kept     SRAM wall on the M4 track pitch
-===  ============  ===========  ==========  ===========  =======  ========  =====  ===========  ===============================
+===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================
+Run  RTL commit    Stage        WNS (ps)    TNS (ps)     Hold     Overflow  DRC      Area (um2)   Decision
+===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================
+R01  fb756b8       synthesis    not timed   not timed    --       --        --       10,204       LANES = 2 (74,300 cells at 3)
+R02  e919397       placement    -30.1       -1,749.8     --       --        --       not kept     transport register on samples
+R03  a564f8c       placement    +16.1       0            -10.5    --        --       9,882        placement closed at 889 ps
+R04  a564f8c       global rt    -343.1      -27,856.0    -92.1    0         --       not kept     re-read SDC after the tree
+R05  5ab3421       detail rt    -49.4       -49.4        +10.0    0         --       10,915       straps off SRAM pins, reset bound
+R06  5ab3421       detail rt    +0.1        0            +10.0    0         --       not kept     SRAM wall on the M4 track pitch
+R08  b54a03e       detail rt    +0.1        0            +10.0    0         21,743   10,868       routing in progress (iteration 0)
+===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================

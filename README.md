@@ -11,10 +11,17 @@ configuration ring on its own 100 MHz `ring_clk`.
 
 ![Placement](runs/placement.png)
 
-Placement of run R03: SRAM wall (dark blue) flush with the north edge as four
-facing pairs, keep-out for the PLL (pink, south) and the ring-pin gap (pink,
-north). Transform in blue, refinement bank in mauve, path search in green,
-captures in gold, record output in orange, ring and crossings in grey.
+Placement of run R03 at an earlier outline (`runs/placement.png`): SRAM
+wall (dark blue) flush with the north edge as four facing pairs, keep-out
+for the PLL (pink, south) and the ring-pin gap (pink, north). Transform in
+blue, refinement bank in mauve, path search in green, captures in gold,
+record output in orange, ring and crossings in grey. No routed layout has
+been drawn yet, because no run has finished routing.
+
+The design is not signed off. No run has yet carried the current design through
+detailed routing to a whole sign-off run. Run R08 (`make signoff` on commit
+a242421) was in detailed routing when this landed; the logic checks ran on
+its database after global route. The open items stand in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -24,34 +31,52 @@ estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Frame period (sustained workload) | at most 9,375 cycles | 9,375 | `signoff --only bench`, `+test=workload` | a564f8c |
-| Latency, last window sample to last record | at most 8,600 cycles | 6,377 | `signoff --only bench`, `+test=workload` | a564f8c |
-| Stall run (30% tready low) | records identical | identical | `+test=stall +seed=1` | a564f8c |
-| Placed setup slack, SS, func, 889 ps | no worse than -44 ps (milestone) | +16.1 ps (estimate); +12.9 ps, TNS 0 on the CI placement of 5ab3421 | R03; CI rehearsal | a564f8c, 5ab3421 |
-| Starting utilization | 53% | 53.1% | R03 | a564f8c |
-| Outline | W = 1.6 H | 262.278 x 163.920 um | R03 | a564f8c |
-| `LANES` | 2 to 4, nearest 50,000 cells | 2 (63,395 cells) | R01, R03 | a564f8c |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | CI rehearsal, `signoff --only mutants` | 5ab3421 |
-| RTL coverage (lines, branches) | 90% each | 98.7%, 97.4% | `signoff --only coverage` | ad82f93 |
-| Early sign-off on the placed database, both modes | lock, sdc, constrained, exceptions, taps pass | pass | CI rehearsal, `signoff run --early` | ad82f93 |
+| Frame period (sustained workload) | at most 9,375 cycles | 9,375 | CI rehearsal, `signoff --only bench` | a242421 |
+| Latency, last window sample to last record | at most 8,600 cycles | 6,377 | CI rehearsal, `signoff --only bench` | a242421 |
+| Stall run (30% tready low) | records identical | identical | CI rehearsal, `+test=stall +seed=1` | a242421 |
+| RTL coverage (lines, branches) | 90% each | 98.7%, 97.4% | CI rehearsal, `signoff --only coverage` | a242421 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | CI rehearsal, `signoff --only mutants` | a242421 |
+| Setup slack, SS, func, 889 ps | not negative | +0.15 ps after global route (flow estimate) | R08 | a242421 |
+| Hold slack, FF | not negative | +10.0 ps after global route (flow estimate with its 10-ps margin) | R08 | a242421 |
+| Global-route overflow | none | 0 (14.4% of resources) | R08 | a242421 |
+| SRAM clock lead at FF (finding R8) | at least 60 ps | 68.8 to 124.3 ps after the tree (placement parasitics) | R08 | a242421 |
+| Starting utilization | 53% | 53.1% | CI rehearsal, `make check-floorplan` | a242421 |
+| Outline | W = 1.6 H, fixed at freeze | 262.278 x 163.920 um (42,993 um²), not frozen | R08 floorplan | a242421 |
+| `LANES` | 2 to 4, nearest 50,000 cells | 2 (63,373 cells at the floorplan) | R01, R08 | a242421 |
+| Scan chains | 8, by domain, none ending on a synchronizer | 7 x 1,630 to 1,631 on `core_clk`, 185 on `ring_clk` | R08 | a242421 |
+| Scan shift through every chain | no mismatch | 40,602 bits, none (netlist after global route of R05) | `scripts/scan_shift.sh` | 0652d79 |
+| SLVT share | at most 35% of cells | 9.31% (5,766 of 61,935, placed) | CI rehearsal, `make check-vt` | a242421 |
+| No control output unknown after reset (Icarus, four-state) | none unknown | none in 1,023 core and 91 ring cycles | `make four-state` | 5ab3421 |
+| Logic checks on the R08 database after global route | pass | size, equiv, structure, crossings, gatesim, placement, macros pass; rtl fails (57 registers) | scratch `signoff run --only` | a242421 |
 | Setup and hold after extraction, both modes | no negative slack | not run yet | | |
 | Static IR drop | at most 3% | not run yet | | |
-| SLVT share | at most 35% of cells | 8.16% (5,079 of 62,249, placed) | CI rehearsal, `make check-vt` | 5ab3421 |
-| No control output unknown after reset (Icarus, four-state) | none unknown | none in 1,023 core and 91 ring cycles | `make four-state` | 5ab3421 |
 | DRC, LVS | clean | not run yet | | |
 
 ## Status
 
-Closed at this landing: the full-size RTL with every unit and all eight SRAMs,
-the bit-exact model and its tests, the twelve-run testbench (all pass, both
-FIGURE lines printed), the mutant bars, the constraints of both modes, the
-floorplan of the plan and the flow through detailed placement with scan flops,
-and placed setup timing at the slow corner.
+Closed at this landing: scan (eight chains stitched by location after global
+placement, the synchronizer first stages left as plain flops, every clock
+gate's test enable on `scan_en`) with its own shift simulation and a floorplan
+check that traces the chains; the clock tree step (SRAM clock pins hung early
+on the tree, gated branches balanced and reported at both corners, port
+register branches moved to the register mean, constraints read again before
+repair); the flow through routing, fill and GDS in the Makefile, and
+`make signoff`; coverage in CI; crossings listed for the sign-off command;
+the complex multipliers' registers kept under their RTL names.
 
-Open: clock tree, routing, GDS and the full sign-off (`make signoff`), scan
-chain stitching and its shift simulation, coverage in CI, IR drop and the
-RTL freeze. Every check of the CI subset passes, so `signoff/pending` and
-`tb/pending` hold no row yet; the whole sign-off run has not been made.
+Open:
+
+- No run has finished detailed routing yet. R05 and R06 stopped with
+  DRT-0255 at SRAM pins (M5 strap over a pin column, then the wall 6 nm off
+  the M4 track pitch); both causes are fixed, and R08 passed the point where
+  they stopped with no pin off its track.
+- The RTL is not frozen. The sign-off command's `rtl` check fails because
+  synthesis removes 18 register bits that are constant or copies of another
+  bit, and the check's random runs never reach the refinement lanes behind
+  them. The RTL is to drop those bits first (runs/r06_clean_pass_sram_pins.rst).
+- A whole `make signoff` from a clean checkout has not run to the end, so
+  timing after extraction, power, IR drop, DRC and LVS have no figure yet.
+- Hand-off views (LEF, Liberty, SPEF) are not built by the Makefile yet.
 
 ## Known weaknesses
 
@@ -65,7 +90,10 @@ RTL freeze. Every check of the CI subset passes, so `signoff/pending` and
   four-cycle minimum reset pulse, two status-handshake details that only
   make the status copy fresher, and an overrun decision that needs a second
   tuser on one antenna inside a pending pair, which the interface leaves
-  undefined.
+  undefined. A fourth control survivor (110) holds a lane's result enable
+  high while `pipe_en` is low; the accumulator and term that the result
+  loads are held by the same enable, so the reload writes the same value.
+  This was read from the RTL, not proved.
 - The `skew` run's check of a commit landing inside a pair window relies on
   a lead of 34 cycles measured from the ports. If the crossing's latency
   changes, the run still passes on either whole set but may stop covering
@@ -74,6 +102,18 @@ RTL freeze. Every check of the CI subset passes, so `signoff/pending` and
   falls. This is safe because the core finishes a copy within about 4.4 ns,
   well inside the 10 ns ring period; a faster ring clock would need a
   longer hold-off.
+- About 9,300 hold buffers are added after the tree, 5,346 of them (R05)
+  on scan links, whose direct `QN` to `SI` paths are shorter than the hold
+  time, 8 ps of uncertainty and the flow's 10-ps margin. They cost about
+  8% of the standard-cell area and make detailed routing slow (iteration 0
+  of R08 took an hour on 8 threads and left 21,743 violations to repair).
+- The SRAM clock pins lead the register mean by up to 124 ps at the fast
+  corner and 198 ps at the slow one (R08), more than the 60 ps needed,
+  which is taken from the setup of the SRAM inputs.
+- The scan shift simulation is two-state and zero-delay: it does not show
+  shift-mode timing, and runs both clocks in phase.
+- The `make signoff` target runs the sign-off command without `--record`,
+  so `runs/signoff.csv` does not exist yet and the `record` check fails.
 
 ## Layout of the repository
 
@@ -82,13 +122,13 @@ RTL freeze. Every check of the CI subset passes, so `signoff/pending` and
 | `rtl/` | SystemVerilog, one module per file; `konya_ddce.sv` is the top |
 | `model/` | bit-exact Python reference model, its tests and the vector generator |
 | `tb/` | top-level testbench, SRAM simulation model, generated vectors |
-| `tests/` | case descriptions (`tests/cases/`) and unit testbenches (`tests/unit/`) |
+| `tests/` | case descriptions (`tests/cases/`), unit testbenches (`tests/unit/`), scan shift bench and cell models (`tests/scan/`) |
 | `constraints/` | SDC of the `func` and `shift` modes and of the flow |
-| `flow/` | ORFS settings and the floorplan, power grid, scan and check hooks |
-| `scripts/` | own checks and tools (floorplan check, unit tests, stage stamps, pictures) |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | ORFS settings and the floorplan, power grid, scan, clock tree and check hooks |
+| `scripts/` | own checks and tools (floorplan and scan check, scan shift, clock report, unit tests, stage stamps, pictures) |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records and the layout pictures |
 
 ## Tools
 
@@ -97,22 +137,27 @@ The project needs these tools on the machine:
 - `signoff`, the sign-off command, which judges the project (only SIGNOFF PASS
   is signed off);
 - OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD and
-  Yosys with `read_slang`;
-- Verilator 5, Python 3.11.
+  Yosys with `read_slang`, and KLayout;
+- Verilator 5, Icarus Verilog 13 (four-state run and scan cell models),
+  Python 3.11, and a Python with the `klayout` module for the layout picture.
 
 ## Commands
 
 | Command | Does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | lock, design, bench and mutants by `signoff`, the model's tests, the unit tests, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the SLVT share |
-| `make place` | synthesis, floorplan and placement into `build/flow` |
+| `make ci` | lock, design, bench, coverage and mutants by `signoff`, the model's tests, the unit tests, the flow through placement with scan stitching, `signoff run --early` on the placed database, the floorplan and scan check with its two bad-input cases, and the SLVT share |
+| `make gds` | synthesis, floorplan, placement, scan stitching, clock tree, routing, fill and GDS into `build/flow` |
+| `make signoff` | `make gds`, then `signoff run signoff/konya_ddce.toml` (every check, both modes, slow and fast corners) and the project's own scripts: scan shift and its bad-input case, four-state reset run, floorplan and scan check and SLVT share on the final database, and the clock report at both corners |
+| `make place`, `make cts`, `make global-route`, `make route`, `make final` | the flow up to that stage; each stage reruns when the content of its inputs changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-final` | the same check and the SLVT share on the final database |
+| `make scan-shift` | traces the eight chains of the final netlist and shifts through all of them |
+| `make clock-report` | register, gated-branch and SRAM clock arrivals of the routed design at both corners |
 | `make unit` | the unit testbenches |
 | `make check-vt` | SLVT share of the placed cells, at most 35% |
 | `make four-state` | Icarus reset run from unknown inputs; no control output may stay unknown |
 
-`build/` holds every generated file and is never committed. A clean
-checkout ran `.ci/run` to the end in 22 minutes on 8 threads (commit
-5ab3421).
+`build/` holds every generated file and is never committed. A clean checkout ran `.ci/run` to the end in 24 minutes on 8
+threads (commit a242421).
