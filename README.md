@@ -11,12 +11,14 @@ configuration ring on its own 100 MHz `ring_clk`.
 
 ![Placement](runs/placement.png)
 
-Placement of run R03 at an earlier outline (`runs/placement.png`): SRAM
-wall (dark blue) flush with the north edge as four facing pairs, keep-out
-for the PLL (pink, south) and the ring-pin gap (pink, north). Transform in
-blue, refinement bank in mauve, path search in green, captures in gold,
-record output in orange, ring and crossings in grey. No routed layout has
-been drawn yet, because no run has finished routing.
+Placement of run R08 after the clock tree (`runs/placement.png`, drawn by
+`scripts/placement_picture.py`): the SRAM wall (dark blue) along the north
+edge as four facing pairs, the PLL keep-out (pink, south) and the ring-pin
+gap (pink, north). Transform in blue, refinement bank in mauve, path search
+in green, captures in gold, record output in orange, ring and crossings in
+grey. No routed layout has been drawn yet, because no run has finished
+routing. The logic band's densities are 46.2% (west), 56.1% (middle, over
+the keep-out) and 48.1% (east).
 
 The design is not signed off. No run has yet carried the current design through
 detailed routing to a whole sign-off run. Run R08 (`make signoff` on commit
