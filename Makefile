@@ -69,6 +69,7 @@ CTS_INPUTS = \
   flow/config.mk\#Clock\ tree
 
 ROUTE_INPUTS = \
+  flow/route_layers.tcl \
   flow/config.mk\#Routing\ and\ finishing
 
 # ----------------------------------------------------------------------

@@ -81,3 +81,4 @@ export HOLD_SLACK_MARGIN      = 10
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+export PRE_GLOBAL_ROUTE_TCL   = $(DDCE_ROOT)/flow/route_layers.tcl

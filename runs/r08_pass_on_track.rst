@@ -66,6 +66,31 @@ Worst hold, FF (ps)                        +9.6        +10.0
 Overflow                                               0
 =============================  ==========  ==========  ==========
 
+Global route capacity by layer
+------------------------------
+
+The first detailed routing iteration left most of its violations on M2,
+while global route had kept M5 and M7 almost idle. Global route was run
+again on a copy of R08's database after the tree, with the capacity of M2
+reduced by half, M3 by 0.35 and M4 to M7 by 0.15 in place of the flat 0.25
+(``flow/route_layers.tcl``, set just before global route):
+
+======  =================  =================
+Layer   Demand, flat 0.25  Demand, by layer
+======  =================  =================
+M2      220,675            173,700
+M3      224,466            214,701
+M4      113,208            152,881
+M5      40,356             48,168
+M6      75,995             81,327
+M7      2,302              2,145
+Total   677,002            672,922
+======  =================  =================
+
+There was no overflow on either, and the wire length fell from 505,957 to
+504,072 um. The setting joins the flow with this record; R08
+itself ran with the flat figure.
+
 Logic checks on the database after global route
 -----------------------------------------------
 
