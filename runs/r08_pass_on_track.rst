@@ -44,7 +44,8 @@ Detailed routing
 
 No pin was reported off its track (no DRT-0419), and the first iteration
 passed the point where R06 stopped. It took 62 minutes on 8 threads and
-left 21,743 violations, most of them on M2 and M3::
+left 21,743 violations, most of them on M2 and M3. The second iteration
+was at 11,570 violations, 70% through, when this record was written::
 
     Viol/Layer          M1     V1     M2     V2     M3     V3     M4 ...
     Metal Spacing       43      0    534      0   1296      0    388
@@ -88,7 +89,9 @@ Total   677,002            672,922
 ======  =================  =================
 
 There was no overflow on either, and the wire length fell from 505,957 to
-504,072 um. The setting joins the flow with this record; R08
+504,072 um. The repair that follows global route ended at +1.230 ps of
+setup and +10.0 ps of hold with 353 hold buffers, against +0.148 ps and
+381 buffers with the flat figure. The setting joins the flow with this record; R08
 itself ran with the flat figure.
 
 Logic checks on the database after global route

@@ -22,8 +22,9 @@ the keep-out) and 48.1% (east).
 
 The design is not signed off. No run has yet carried the current design through
 detailed routing to a whole sign-off run. Run R08 (`make signoff` on commit
-a242421) was in detailed routing when this landed; the logic checks ran on
-its database after global route. The open items stand in `signoff/pending`.
+a242421) was in its second detailed routing iteration (11,570 violations
+left, down from 21,743) when this landed; the logic checks ran on its
+database after global route. The open items stand in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -71,7 +72,10 @@ Open:
 - No run has finished detailed routing yet. R05 and R06 stopped with
   DRT-0255 at SRAM pins (M5 strap over a pin column, then the wall 6 nm off
   the M4 track pitch); both causes are fixed, and R08 passed the point where
-  they stopped with no pin off its track.
+  they stopped with no pin off its track. Its first iteration took an hour
+  and left most violations on M2, so global route now keeps more M2 and M3
+  capacity in reserve (21% less M2 demand on R08's tree database, no
+  overflow); that setting has not been through detailed routing yet.
 - The RTL is not frozen. The sign-off command's `rtl` check fails because
   synthesis removes 18 register bits that are constant or copies of another
   bit, and the check's random runs never reach the refinement lanes behind
