@@ -51,6 +51,6 @@ both antennas, and every region stays below 53%, so no fence was added.
 Not checked here
 ----------------
 
-Hold is judged after the clock tree (milestone 2). The scan chains are not
+Hold is judged after the clock tree. The scan chains are not
 stitched yet, so shift-mode paths other than the scan enable's are not
 present.

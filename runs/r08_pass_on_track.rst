@@ -13,7 +13,7 @@ checkout at commit a242421 (RTL of b54a03e), into ``build/flow``. The
 synthesized netlist was taken from a floorplan run of the same RTL and
 synthesis settings made an hour before (its content stamp matched), so
 the run started at the floorplan. It is therefore not the clean-checkout
-run that the milestone asks for.
+run that the sign-off of the macro needs.
 
 Floorplan, scan and clock tree
 ------------------------------
