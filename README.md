@@ -166,4 +166,4 @@ The project needs these tools on the machine:
 | `make four-state` | Icarus reset run from unknown inputs; no control output may stay unknown |
 
 `build/` holds every generated file and is never committed. A clean checkout ran `.ci/run` to the end in 24 minutes on 8
-threads (commit a242421).
+threads (commit 01d6f7d, while R08 was routing on the same machine).
