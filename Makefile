@@ -22,9 +22,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 # A stage that runs past 45 minutes, several times its usual time, is not
-# converging and is stopped.
+# converging and is stopped. Detailed routing took 62 minutes for its first
+# iteration alone at 74,000 cells (R08), so it gets five hours.
 STAGE_LIMIT = timeout 45m
-ROUTE_LIMIT = timeout 150m
+ROUTE_LIMIT = timeout 300m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
   check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case clock-report \
