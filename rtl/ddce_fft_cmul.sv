@@ -163,7 +163,7 @@ module ddce_fft_cmul #(
   // words and renames the bits, so the netlist's registers no longer match
   // the RTL's names in the equivalence proof.
   logic [SUM_WIDTH-1:0] split_rows [2][SPLIT_ROWS];
-  logic [1:0][SPLIT_ROWS-1:0][SUM_WIDTH-1:0] split_q;
+  logic [1:0][SPLIT_ROWS-1:0][SUM_WIDTH-1:1] split_q;
   logic [SUM_WIDTH-1:0] final_rows [2][2];
   logic [5:0]           tree_position;
 
@@ -220,7 +220,7 @@ module ddce_fft_cmul #(
         if (l == 0) begin : g_partial
           assign source[r] = partial[r];
         end else if (l == SPLIT_LEVEL) begin : g_registered
-          assign source[r] = split_q[c][r];
+          assign source[r] = {split_q[c][r], 1'b0};
         end else begin : g_previous
           assign source[r] = g_level[l-1].result[r];
         end
@@ -244,11 +244,14 @@ module ddce_fft_cmul #(
     assign final_rows[c][1] = g_level[LEVELS-1].result[1];
   end
 
-  // Row by row, since Icarus does not copy whole unpacked arrays.
+  // Row by row, since Icarus does not copy whole unpacked arrays. Column 0
+  // holds a single bit at the split, and it reaches only bit 0 of the final
+  // sum, opposite a zero in the carry row. Nothing reads that sum bit, so
+  // the rows are kept from bit 1 up.
   always_ff @(posedge gated_clk[1]) begin
     for (int c = 0; c < 2; c++) begin
       for (int r = 0; r < SPLIT_ROWS; r++) begin
-        split_q[c][r] <= split_rows[c][r];
+        split_q[c][r] <= split_rows[c][r][SUM_WIDTH-1:1];
       end
     end
   end

@@ -312,7 +312,8 @@ module ddce_refine_bank #(
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     ddce_refine_lane #(
-      .LANE (l)
+      .LANES (LANES),
+      .LANE  (l)
     ) u_lane (
       .clk            (clk),
       .reset          (reset),

@@ -74,13 +74,14 @@ module ddce_refine_gain (
   // ====================================================================
 
   // The scale and the cell power come through the list store's read
-  // multiplexer, so they are registered before the rounding add.
+  // multiplexer, so they are registered before the rounding add. A scale
+  // of at most 31 puts the half step at 2^30 or below, in 31 bits.
   logic [9:0]  input_doppler;
   logic [4:0]  input_scale;
   logic [31:0] input_re;
   logic [31:0] input_im;
   logic [31:0] input_power;
-  logic [32:0] half_step;
+  logic [30:0] half_step;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -98,7 +99,7 @@ module ddce_refine_gain (
 
   always_ff @(posedge input_clk[1]) begin
     input_im  <= in_im;
-    half_step <= in_scale == 5'd0 ? 33'd0 : 33'd1 << (in_scale - 5'd1);
+    half_step <= in_scale == 5'd0 ? 31'd0 : 31'd1 << (in_scale - 5'd1);
   end
 
   always_ff @(posedge input_clk[2]) begin
@@ -137,11 +138,11 @@ module ddce_refine_gain (
   always_ff @(posedge round_clk[0]) begin
     round_doppler <= input_doppler;
     round_scale   <= input_scale;
-    round_re      <= 33'(signed'(input_re)) + signed'(half_step);
+    round_re      <= 33'(signed'(input_re)) + signed'(33'(half_step));
   end
 
   always_ff @(posedge round_clk[1]) begin
-    round_im       <= 33'(signed'(input_im)) + signed'(half_step);
+    round_im       <= 33'(signed'(input_im)) + signed'(33'(half_step));
     round_exponent <= top_bit > 5'd10 ? top_bit - 5'd10 : 5'd0;
   end
 

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------
 
 module ddce_refine_lane #(
-  parameter int LANE = 0
+  parameter int LANES = 3,
+  parameter int LANE  = 0
 ) (
   input  logic            clk,
   input  logic            reset,
@@ -134,31 +135,60 @@ module ddce_refine_lane #(
   // Phase accumulator
   // ====================================================================
 
-  logic [9:0] step;
-  logic [9:0] phase;
-  logic [9:0] phase_next;
-  logic [7:0] fraction;
-  logic [8:0] sin_index;
-  logic [8:0] cos_index;
-  logic       sin_negative;
-  logic       cos_negative;
+  // With LANES at 2 or 4 the pass base is a multiple of LANES, so a step
+  // register of base plus offset would hold a constant one, and the phase
+  // bits below ZEROS would only ever hold zero. Synthesis removes such
+  // registers, so the step register holds the base alone and those phase
+  // bits are cleared.
+  function automatic int phase_zeros();
+    int zeros;
+    zeros = 0;
+    while (zeros < 3 && LANES % (2 << zeros) == 0 && LANE % (2 << zeros) == 0) begin
+      zeros++;
+    end
+    return zeros;
+  endfunction
 
-  assign phase_next = phase_first ? 10'd0 : phase + step;
+  localparam int         ZEROS      = phase_zeros();
+  localparam logic [9:0] PHASE_KEPT = ~10'((1 << ZEROS) - 1);
+
+  logic [9:0]       step_base;
+  logic [9:0]       step;
+  logic [9:0]       phase;
+  logic [9:0]       phase_next;
+  logic [7:0]       fraction;
+  logic [8:0]       sin_next;
+  logic [8:0]       cos_next;
+  logic [8:0]       sin_index;
+  logic [8:ZEROS+1] cos_upper;
+  logic [8:0]       cos_index;
+  logic             sin_negative;
+  logic             cos_negative;
+
+  assign step       = step_base + 10'(LANE);
+  assign phase_next = phase_first ? 10'd0 : (phase + step) & PHASE_KEPT;
   assign fraction   = phase_next[7:0];
+  assign sin_next   = phase_next[8] ? 9'd256 - 9'(fraction) : 9'(fraction);
+  assign cos_next   = phase_next[8] ? 9'(fraction) : 9'd256 - 9'(fraction);
 
   always_ff @(posedge phase_clk) begin
     phase <= phase_next;
     if (phase_first) begin
-      step <= phase_base + 10'(LANE);
+      step_base <= phase_base;
     end
   end
 
+  // 256 - x agrees with x up to and including the lowest set bit of x, so
+  // the cosine index takes bits ZEROS:0 from the sine index, not from
+  // registers of its own.
   always_ff @(posedge table_clk) begin
-    sin_index    <= phase_next[8] ? 9'd256 - 9'(fraction) : 9'(fraction);
-    cos_index    <= phase_next[8] ? 9'(fraction) : 9'd256 - 9'(fraction);
+    sin_index    <= sin_next;
+    cos_upper    <= cos_next[8:ZEROS+1];
     sin_negative <= phase_next[9];
     cos_negative <= phase_next[9] ^ phase_next[8];
   end
+
+  assign cos_index = {cos_upper, sin_index[ZEROS:0]};
 
   // ====================================================================
   // Quarter-wave table
@@ -251,27 +281,29 @@ module ddce_refine_lane #(
     end
   end
 
-  logic [WIDTH-1:0] re_sum;
-  logic [WIDTH-1:0] re_carry;
-  logic [WIDTH-1:0] im_sum;
-  logic [WIDTH-1:0] im_carry;
+  // Bits 1:0 of the carry word are always zero, so bits 1:0 of the sum
+  // never carry upwards, and neither word keeps them.
+  logic [WIDTH-1:2] re_sum;
+  logic [WIDTH-1:2] re_carry;
+  logic [WIDTH-1:2] im_sum;
+  logic [WIDTH-1:2] im_carry;
 
   always_ff @(posedge re_product_clk) begin
-    re_sum   <= re_node[NODES-2];
-    re_carry <= re_node[NODES-1];
+    re_sum   <= re_node[NODES-2][WIDTH-1:2];
+    re_carry <= re_node[NODES-1][WIDTH-1:2];
   end
 
   always_ff @(posedge im_product_clk) begin
-    im_sum   <= im_node[NODES-2];
-    im_carry <= im_node[NODES-1];
+    im_sum   <= im_node[NODES-2][WIDTH-1:2];
+    im_carry <= im_node[NODES-1][WIDTH-1:2];
   end
 
   // ====================================================================
   // Rounded terms
   // ====================================================================
 
-  logic [WIDTH-1:0] re_total;
-  logic [WIDTH-1:0] im_total;
+  logic [WIDTH-1:2] re_total;
+  logic [WIDTH-1:2] im_total;
   logic [25:0]      re_term;
   logic [25:0]      im_term;
 

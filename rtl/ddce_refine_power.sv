@@ -137,7 +137,9 @@ module ddce_refine_power #(
   // One lane result every two cycles, real part first. The lane results
   // and the path registers below hold for a whole pass, so the best
   // stage reads them again instead of carrying them down the pipeline.
-  // Offsets past 15 in the last pass are skipped.
+  // Offsets past 15 in the last pass are skipped. The final lane is
+  // decoded from the pass rather than registered, since with LANES at 2 or
+  // 4 it is a constant.
   logic       imaginary;
   logic [1:0] lane;
   logic [1:0] lane_final;
@@ -164,13 +166,14 @@ module ddce_refine_power #(
     end
   end
 
+  assign lane_final = 2'(pass == 3'(PASSES - 1) ? 16 - (PASSES - 1) * LANES - 1 : LANES - 1);
+
   always_ff @(posedge gated_clk) begin
     if (load) begin
-      pass       <= load_pass;
-      antenna    <= load_antenna;
-      slot       <= load_slot;
-      base       <= load_base;
-      lane_final <= 2'(load_pass == 3'(PASSES - 1) ? 16 - (PASSES - 1) * LANES - 1 : LANES - 1);
+      pass    <= load_pass;
+      antenna <= load_antenna;
+      slot    <= load_slot;
+      base    <= load_base;
     end
   end
 

@@ -95,11 +95,13 @@ module ddce_search_power (
     end
   end
 
+  // Bits 2:0 of the carry word are always zero, so bits 2:0 of the sum
+  // never carry upwards, and neither word keeps them.
   logic             square_valid;
   logic [5:0]       square_position;
   logic [5:0]       square_tag;
-  logic [WIDTH-1:0] square_sum;
-  logic [WIDTH-1:0] square_carry;
+  logic [WIDTH-1:3] square_sum;
+  logic [WIDTH-1:3] square_carry;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -112,15 +114,15 @@ module ddce_search_power (
   always_ff @(posedge gated_clk) begin
     square_position <= input_position;
     square_tag      <= input_tag;
-    square_sum      <= node[NODES-2];
-    square_carry    <= node[NODES-1];
+    square_sum      <= node[NODES-2][WIDTH-1:3];
+    square_carry    <= node[NODES-1][WIDTH-1:3];
   end
 
   // ====================================================================
   // Final sum and scale
   // ====================================================================
 
-  logic [WIDTH-1:0] power_full;
+  logic [WIDTH-1:3] power_full;
 
   assign power_full = square_sum + square_carry;
 
