@@ -12,7 +12,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 # ASAP7 GDS layers shown, bottom up, with their colours. The cells'
-# diffusion is left out, so that the wiring reads.
+# diffusion is left out, so that the wiring reads, and the M8 and M9
+# straps are drawn as outlines only.
 LAYERS = [
     ("M1", 19, 0x9090ff),
     ("M2", 20, 0xff6060),
@@ -51,8 +52,7 @@ def main():
         properties.name = name
         properties.fill_color = colour
         properties.frame_color = colour
-        properties.dither_pattern = 0 if number >= 80 else 1
-        properties.transparent = number >= 80
+        properties.dither_pattern = 1 if number >= 80 else 0
         view.insert_layer(view.end_layers(), properties)
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
