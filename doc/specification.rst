@@ -578,22 +578,23 @@ one third of the width by 0.2 of the height, or 1/15 of the outline, so::
 
 At 6,000 um² of cells, for example, the outline is about 236 x 148 um.
 The flow applies the formula to the core and adds the core margins
-around it. The outline is fixed at RTL freeze, which has not been
-declared yet. The following table gives its values for the netlist of
-commit b54a03e, as the floorplan of run R08 measured them.
+around it. The outline is fixed at RTL freeze, declared at commit
+d07b1ec. The following table gives its values for the frozen netlist, as
+the synthesis and floorplan of that commit (``make floorplan``) measured
+them.
 
-=======================  ==================================  ========================
+=======================  ==================================  ===========================
 Quantity                 Rule                                Value
-=======================  ==================================  ========================
+=======================  ==================================  ===========================
 ``LANES``                nearest 50,000 cells                2
-``A_cells``              floorplan netlist with scan flops   9,773 um² (63,373 cells)
-Core                     formula above                       261.198 x 162.540 um
-Width ``W``              core and margins, ``1.6 H``         262.278 um
-Height ``H``             core and margins                    163.920 um
-Die area ``W H``                                             42,993 um²
-Keep-out                 ``W/3`` x ``0.2 H``, on the grid    x 87.372 to 174.852 um,
+``A_cells``              floorplan netlist with scan flops   9,731 um² (62,908 cells)
+Core                     formula above                       260.928 x 162.540 um
+Width ``W``              core and margins, ``1.6 H``         262.008 um
+Height ``H``             core and margins                    163.728 um
+Die area ``W H``                                             42,898 um²
+Keep-out                 ``W/3`` x ``0.2 H``, on the grid    x 87.318 to 174.690 um,
                                                              y 0 to 32.940 um
-=======================  ==================================  ========================
+=======================  ==================================  ===========================
 
 7.2 Keep-out
 ------------
