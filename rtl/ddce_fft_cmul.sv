@@ -162,7 +162,7 @@ module ddce_fft_cmul #(
   // unpacked register array written in parallel into a memory, merges its
   // words and renames the bits, so the netlist's registers no longer match
   // the RTL's names in the equivalence proof.
-  logic [SUM_WIDTH-1:0] split_rows [2][SPLIT_ROWS];
+  logic [1:0][SPLIT_ROWS-1:0][SUM_WIDTH-1:1] split_rows;
   logic [1:0][SPLIT_ROWS-1:0][SUM_WIDTH-1:1] split_q;
   logic [SUM_WIDTH-1:0] final_rows [2][2];
   logic [5:0]           tree_position;
@@ -237,23 +237,20 @@ module ddce_fft_cmul #(
     end
 
     for (genvar r = 0; r < SPLIT_ROWS; r++) begin : g_split
-      assign split_rows[c][r] = g_level[SPLIT_LEVEL-1].result[r];
+      assign split_rows[c][r] = g_level[SPLIT_LEVEL-1].result[r][SUM_WIDTH-1:1];
     end
 
     assign final_rows[c][0] = g_level[LEVELS-1].result[0];
     assign final_rows[c][1] = g_level[LEVELS-1].result[1];
   end
 
-  // Row by row, since Icarus does not copy whole unpacked arrays. Column 0
-  // holds a single bit at the split, and it reaches only bit 0 of the final
-  // sum, opposite a zero in the carry row. Nothing reads that sum bit, so
-  // the rows are kept from bit 1 up.
+  // Column 0 holds a single bit at the split, and it reaches only bit 0 of
+  // the final sum, opposite a zero in the carry row. Nothing reads that sum
+  // bit, so the rows are kept from bit 1 up. The rows are gathered into one
+  // packed word by the generate loop above and registered whole, since
+  // Icarus takes no element of a packed array under loop indices.
   always_ff @(posedge gated_clk[1]) begin
-    for (int c = 0; c < 2; c++) begin
-      for (int r = 0; r < SPLIT_ROWS; r++) begin
-        split_q[c][r] <= split_rows[c][r][SUM_WIDTH-1:1];
-      end
-    end
+    split_q <= split_rows;
   end
 
   always_ff @(posedge gated_clk[1]) begin
