@@ -29,7 +29,7 @@ ROUTE_LIMIT = timeout 300m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
   check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case clock-report \
-  signoff ci FORCE
+  signoff views ci FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -184,6 +184,17 @@ check-final: $(RESULTS)/6_final.odb
 # both corners.
 clock-report: $(RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
+
+# Hand-off views: abstract LEF and Liberty timing models at both corners,
+# with links to the final netlist, SPEF and GDS.
+VIEWS_DIR = $(abspath build/views)
+
+views: $(RESULTS)/6_final.gds
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF=1 $(ORFS) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF=0 $(ORFS) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl
+	ln -sfn $(abspath $(RESULTS))/6_final.v $(VIEWS_DIR)/konya_ddce.v
+	ln -sfn $(abspath $(RESULTS))/6_final.spef $(VIEWS_DIR)/konya_ddce.spef
+	ln -sfn $(abspath $(RESULTS))/6_final.gds $(VIEWS_DIR)/konya_ddce.gds
 
 # Shift through every chain of the final netlist.
 scan-shift: $(RESULTS)/6_final.odb

@@ -579,9 +579,10 @@ one third of the width by 0.2 of the height, or 1/15 of the outline, so::
 At 6,000 um² of cells, for example, the outline is about 236 x 148 um.
 The flow applies the formula to the core and adds the core margins
 around it. The outline is fixed at RTL freeze, declared at commit
-d07b1ec. The following table gives its values for the frozen netlist, as
-the synthesis and floorplan of that commit (``make floorplan``) measured
-them.
+60776f4, whose synthesized netlist is the same, byte for byte, as that of
+commit d07b1ec. The following table gives its values for the frozen
+netlist, as the synthesis and floorplan of d07b1ec (``make floorplan``)
+measured them.
 
 =======================  ==================================  ===========================
 Quantity                 Rule                                Value

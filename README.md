@@ -20,11 +20,22 @@ grey. No routed layout has been drawn yet, because no run has finished
 routing. The logic band's densities are 46.2% (west), 56.1% (middle, over
 the keep-out) and 48.1% (east).
 
-The design is not signed off. No run has yet carried the current design through
-detailed routing to a whole sign-off run. Run R08 (`make signoff` on commit
-a242421) was in its second detailed routing iteration (11,570 violations
-left, down from 21,743) when this landed; the logic checks ran on its
-database after global route. The open items stand in `signoff/pending`.
+The design is not signed off. No run has yet carried the design through
+detailed routing to a whole sign-off run. Run R10, `make signoff` from a
+clean checkout of the frozen RTL, was in detailed routing with 62
+violations left after seven iterations when this landed; the logic checks
+ran on its database after global route and pass. The open items stand in
+`signoff/pending` and below.
+
+**RTL freeze.** The RTL is frozen at commit 60776f4. From it on, an RTL
+change needs a reason from a report, a review or a failing test. The
+outline that the 53% starting utilization gives for the frozen netlist,
+262.008 x 163.728 um (42,898 um²), stands in the specification, section
+7.1. The freeze was first declared at d07b1ec; commit 60776f4 changes only
+how the multiplier's split rows are written, because the four-state run
+could not compile them (see Status), and keeps every register name and
+bit: its synthesized netlist (`make synth`) is the same, byte for byte,
+as the one that run R10 built from d07b1ec.
 
 ## Targets and measured figures
 
@@ -34,23 +45,24 @@ estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Frame period (sustained workload) | at most 9,375 cycles | 9,375 | CI rehearsal, `signoff --only bench` | a242421 |
-| Latency, last window sample to last record | at most 8,600 cycles | 6,377 | CI rehearsal, `signoff --only bench` | a242421 |
-| Stall run (30% tready low) | records identical | identical | CI rehearsal, `+test=stall +seed=1` | a242421 |
-| RTL coverage (lines, branches) | 90% each | 98.7%, 97.4% | CI rehearsal, `signoff --only coverage` | a242421 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | CI rehearsal, `signoff --only mutants` | a242421 |
-| Setup slack, SS, func, 889 ps | not negative | +0.15 ps after global route (flow estimate) | R08 | a242421 |
-| Hold slack, FF | not negative | +10.0 ps after global route (flow estimate with its 10-ps margin) | R08 | a242421 |
-| Global-route overflow | none | 0 (14.4% of resources) | R08 | a242421 |
-| SRAM clock lead at FF (finding R8) | at least 60 ps | 68.8 to 124.3 ps after the tree (placement parasitics) | R08 | a242421 |
-| Starting utilization | 53% | 53.1% | CI rehearsal, `make check-floorplan` | a242421 |
-| Outline | W = 1.6 H, fixed at freeze | 262.278 x 163.920 um (42,993 um²), not frozen | R08 floorplan | a242421 |
-| `LANES` | 2 to 4, nearest 50,000 cells | 2 (63,373 cells at the floorplan) | R01, R08 | a242421 |
-| Scan chains | 8, by domain, none ending on a synchronizer | 7 x 1,630 to 1,631 on `core_clk`, 185 on `ring_clk` | R08 | a242421 |
+| Frame period (sustained workload) | at most 9,375 cycles | 9,375 | CI rehearsal, `signoff --only bench` | 5f5977c |
+| Latency, last window sample to last record | at most 8,600 cycles | 6,377 | CI rehearsal, `signoff --only bench` | 5f5977c |
+| Stall run (30% tready low) | records identical | identical | CI rehearsal, `+test=stall +seed=1` | 5f5977c |
+| RTL coverage (lines, branches) | 90% each | 98.7%, 97.4% | CI rehearsal, `signoff --only coverage` | 5f5977c |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | CI rehearsal, `signoff --only mutants` | 5f5977c |
+| Setup slack, SS, func, 889 ps | not negative | +0.03 ps after global route (flow estimate) | R10 | 5f5977c |
+| Hold slack, FF | not negative | +10.0 ps after global route (flow estimate with its 10-ps margin) | R10 | 5f5977c |
+| Global-route overflow | none | 0 (14.5% of resources) | R10 | 5f5977c |
+| Detailed routing violations | none | 62 after iteration 7, still routing | R10 | 5f5977c |
+| SRAM clock lead at FF (finding R8) | at least 60 ps | 66.0 to 90.4 ps after the tree (placement parasitics) | R10 | 5f5977c |
+| Starting utilization | 53% | 53.0% | CI rehearsal, `make check-floorplan` | 5f5977c |
+| Outline | W = 1.6 H, fixed at freeze | 262.008 x 163.728 um (42,898 um²), frozen | R10 floorplan | 5f5977c |
+| `LANES` | 2 to 4, nearest 50,000 cells | 2 (62,913 cells synthesized) | R01, R10 | 5f5977c |
+| Scan chains | 8, by domain, none ending on a synchronizer | 7 x 1,629 to 1,630 on `core_clk`, 185 on `ring_clk` | R10 | 5f5977c |
 | Scan shift through every chain | no mismatch | 40,602 bits, none (netlist after global route of R05) | `scripts/scan_shift.sh` | 0652d79 |
-| SLVT share | at most 35% of cells | 9.31% (5,766 of 61,935, placed) | CI rehearsal, `make check-vt` | a242421 |
-| No control output unknown after reset (Icarus, four-state) | none unknown | none in 1,023 core and 91 ring cycles | `make four-state` | 5ab3421 |
-| Logic checks on the R08 database after global route | pass | size, equiv, structure, crossings, gatesim, placement, macros pass; rtl fails (57 registers) | scratch `signoff run --only` | a242421 |
+| SLVT share | at most 35% of cells | 7.12% (placed) | CI rehearsal, `make check-vt` | 5f5977c |
+| No control output unknown after reset (Icarus, four-state) | none unknown | none in 1,023 core and 91 ring cycles | `make four-state` | 60776f4 |
+| Logic checks on the R10 database after global route | pass | size, equiv, rtl, structure, crossings, gatesim, placement, macros pass (rtl with one constant compare point on random cycles) | scratch `signoff run --only` | 5f5977c |
 | Setup and hold after extraction, both modes | no negative slack | not run yet | | |
 | Static IR drop | at most 3% | not run yet | | |
 | DRC, LVS | clean | not run yet | | |
