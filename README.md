@@ -11,7 +11,7 @@ configuration ring on its own 100 MHz `ring_clk`.
 
 ![Placement](runs/placement.png)
 
-Placement of run R08 after the clock tree (`runs/placement.png`, drawn by
+Placement of run R08 after the clock tree (the RTL before freeze) (`runs/placement.png`, drawn by
 `scripts/placement_picture.py`): the SRAM wall (dark blue) along the north
 edge as four facing pairs, the PLL keep-out (pink, south) and the ring-pin
 gap (pink, north). Transform in blue, refinement bank in mauve, path search
@@ -79,22 +79,28 @@ repair); the flow through routing, fill and GDS in the Makefile, and
 `make signoff`; coverage in CI; crossings listed for the sign-off command;
 the complex multipliers' registers kept under their RTL names.
 
+Closed since: the RTL freeze (the `rtl` check passes on R10's database
+after global route), the four-state run, which had not compiled under
+Icarus since commit b54a03e and was not run in that time, and the
+`views` target for the hand-off views.
+
 Open:
 
-- No run has finished detailed routing yet. R05 and R06 stopped with
-  DRT-0255 at SRAM pins (M5 strap over a pin column, then the wall 6 nm off
-  the M4 track pitch); both causes are fixed, and R08 passed the point where
-  they stopped with no pin off its track. Its first iteration took an hour
-  and left most violations on M2, so global route now keeps more M2 and M3
-  capacity in reserve (21% less M2 demand on R08's tree database, no
-  overflow); that setting has not been through detailed routing yet.
-- The RTL is not frozen. The sign-off command's `rtl` check fails because
-  synthesis removes 18 register bits that are constant or copies of another
-  bit, and the check's random runs never reach the refinement lanes behind
-  them. The RTL is to drop those bits first (runs/r06_clean_pass_sram_pins.rst).
+- No run has finished detailed routing yet. R10 (clean checkout of the
+  frozen RTL) ended its seventh iteration with 62 violations; from the
+  sixth iteration on, the router ran on one thread for 24 to 29 minutes an
+  iteration and fixed one or two violations each time
+  (runs/r10_frozen_rtl_pass.rst). The next pass is to end the router's
+  iterations once the count stops falling and clear the rest by a scripted
+  ECO stage on the routed database.
 - A whole `make signoff` from a clean checkout has not run to the end, so
-  timing after extraction, power, IR drop, DRC and LVS have no figure yet.
-- Hand-off views (LEF, Liberty, SPEF) are not built by the Makefile yet.
+  timing after extraction, power, IR drop, DRC and LVS have no figure yet,
+  and `signoff/pending` holds no row from a whole run.
+- `make views` (abstract LEF, Liberty at each corner, links to the final
+  netlist, SPEF and GDS) was tried only on R10's database after global
+  route with placement parasitics; it has not run on a final database.
+- The scan shift simulation last ran on the netlist after global route of
+  R05 (commit 0652d79), not on the frozen netlist.
 
 ## Known weaknesses
 
@@ -102,16 +108,18 @@ Open:
   enter the top-four list, so its forwarding path is tested only by the
   top-level runs. A probe with such vectors passed on the design and failed
   on a copy without the forwarding.
-- Two mutants over all modules and three in control logic survive: a
-  power-stage offset register whose inverted bit is read only at fixed
-  phases, the lost reset of a valid flag that clears itself within the
-  four-cycle minimum reset pulse, two status-handshake details that only
-  make the status copy fresher, and an overrun decision that needs a second
-  tuser on one antenna inside a pending pair, which the interface leaves
-  undefined. A fourth control survivor (110) holds a lane's result enable
-  high while `pipe_en` is low; the accumulator and term that the result
-  loads are held by the same enable, so the reload writes the same value.
-  This was read from the RTL, not proved.
+- Two mutants over all modules and three in control logic survive (CI
+  rehearsal of 5f5977c): a power-stage offset register (12) whose inverted
+  bit also feeds its own hold path, so it toggles on every gated edge and
+  is read an odd number of edges after each load, where the value is
+  right; the lost reset of a valid flag (20) that clears itself within the
+  four-cycle minimum reset pulse; two status-handshake details (104, 105)
+  that only make the status copy fresher; and an overrun decision (109)
+  that needs a second tuser on one antenna inside a pending pair, which
+  the interface leaves undefined. These were read from the RTL and the
+  mutated netlist, not proved; the sign-off command's proof of 12 did not
+  finish. Mutant 110 of earlier draws is now set aside by the command's
+  rule.
 - The `skew` run's check of a commit landing inside a pair window relies on
   a lead of 34 cycles measured from the ports. If the crossing's latency
   changes, the run still passes on either whole set but may stop covering
@@ -120,18 +128,19 @@ Open:
   falls. This is safe because the core finishes a copy within about 4.4 ns,
   well inside the 10 ns ring period; a faster ring clock would need a
   longer hold-off.
-- About 9,300 hold buffers are added after the tree, 5,346 of them (R05)
-  on scan links, whose direct `QN` to `SI` paths are shorter than the hold
-  time, 8 ps of uncertainty and the flow's 10-ps margin. They cost about
-  8% of the standard-cell area and make detailed routing slow (iteration 0
-  of R08 took an hour on 8 threads and left 21,743 violations to repair).
-- The SRAM clock pins lead the register mean by up to 124 ps at the fast
-  corner and 198 ps at the slow one (R08), more than the 60 ps needed,
+- About 8,800 hold buffers are added after the tree (8,778 in R10), most
+  of them on scan links (5,346 in R05), whose direct `QN` to `SI` paths
+  are shorter than the hold time, 8 ps of uncertainty and the flow's
+  10-ps margin. They cost about 8% of the standard-cell area and crowd M2,
+  where most detailed-routing violations lie.
+- The SRAM clock pins lead the register mean by up to 90 ps at the fast
+  corner and 154 ps at the slow one (R10), more than the 60 ps needed,
   which is taken from the setup of the SRAM inputs.
 - The scan shift simulation is two-state and zero-delay: it does not show
   shift-mode timing, and runs both clocks in phase.
-- The `make signoff` target runs the sign-off command without `--record`,
-  so `runs/signoff.csv` does not exist yet and the `record` check fails.
+- `runs/signoff.csv` does not exist yet: `make signoff SIGNOFF_ARGS=--record`
+  writes it at the first whole run, and the `record` check fails until
+  then.
 
 ## Layout of the repository
 
@@ -176,6 +185,7 @@ The project needs these tools on the machine:
 | `make unit` | the unit testbenches |
 | `make check-vt` | SLVT share of the placed cells, at most 35% |
 | `make four-state` | Icarus reset run from unknown inputs; no control output may stay unknown |
+| `make views` | abstract LEF and Liberty timing models of the final layout at both corners, with links to its netlist, SPEF and GDS, into `build/views` |
 
-`build/` holds every generated file and is never committed. A clean checkout ran `.ci/run` to the end in 24 minutes on 8
-threads (commit 01d6f7d, while R08 was routing on the same machine).
+`build/` holds every generated file and is never committed. A clean checkout ran `.ci/run` to the end in 14.5 minutes on 8
+threads (commit 5f5977c, while R10 was in synthesis and placement on the same machine).
