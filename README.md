@@ -187,5 +187,5 @@ The project needs these tools on the machine:
 | `make four-state` | Icarus reset run from unknown inputs; no control output may stay unknown |
 | `make views` | abstract LEF and Liberty timing models of the final layout at both corners, with links to its netlist, SPEF and GDS, into `build/views` |
 
-`build/` holds every generated file and is never committed. A clean checkout ran `.ci/run` to the end in 14.5 minutes on 8
-threads (commit 5f5977c, while R10 was in synthesis and placement on the same machine).
+`build/` holds every generated file and is never committed. A clean checkout ran `.ci/run` to the end in 15 minutes on 8
+threads (commit b134163, while R10 was in detailed routing on the same machine).
