@@ -13,9 +13,9 @@ threads in a clean clone of commit 5f5977c (RTL of d07b1ec, the frozen
 RTL), started at 05:24. The clone was moved to commit 5a73104 during
 detailed routing; that commit changes only the pending list and the run
 records, which no flow stage reads. Synthesis to global route took 28
-minutes. Detailed routing was still running when this record was
-written, with 62 violations left after its seventh iteration, so the run
-has no sign-off verdict yet.
+minutes. Detailed routing reached the Makefile's 300-minute limit
+during its tenth iteration, with 12 violations left, and the run stopped
+there (make's exit status 124), so it has no sign-off verdict.
 
 Floorplan, scan and clock tree
 ------------------------------
@@ -91,6 +91,9 @@ Iteration  Violations  Elapsed      CPU
 5          81          15.1 min     23.7 min
 6          63          28.9 min     28.3 min
 7          62          23.9 min     23.9 min
+8          62          24.7 min     24.7 min
+9          19          57.2 min     399.3 min
+10         12 at 50%   stopped
 =========  ==========  ===========  ==========
 
 The first iterations end at R08's figures (19,838 against 21,743 after
@@ -109,8 +112,12 @@ or two violations fixed::
     Short                1      1      0      1      0      0      0      0
     eolKeepOut           6      0      0      3      0      0      0      0
 
-The Makefile stops detailed routing at 300 minutes, which this run reaches
-at about 10:52 if the violations have not cleared by then.
+Iteration 9, a stubborn-tiles iteration, went back to 7 threads and took
+the count from 62 to 19 in 57 minutes. The Makefile's 300-minute limit
+stopped iteration 10 at 10:52 with 12 violations::
+
+    make[1]: *** [Makefile:553: do-5_2_route] Terminated
+    make: *** [Makefile:135: build/flow/results/asap7/konya_ddce/base/5_route.odb] Error 124
 
 Diagnosis and next step: the router spends most of the last two hours on
 a few tens of violations, one thread at a time. The next pass ends the
@@ -123,4 +130,4 @@ Not checked here
 ----------------
 
 No routed database, GDS, extracted timing, power, IR drop, DRC or LVS
-came from R10 by the time of this record.
+came from R10.

@@ -21,5 +21,5 @@ R05  5ab3421       detail rt    -49.4       -49.4        +10.0    0         --  
 R06  5ab3421       detail rt    +0.1        0            +10.0    0         --       not kept     SRAM wall on the M4 track pitch
 R08  b54a03e       detail rt    +0.1        0            +10.0    0         21,743   10,868       routing in progress (iteration 0)
 R09  b54a03e       detail rt    +1.2        0            +10.0    0         8,878    not kept     capacity by layer (machine shut down)
-R10  d07b1ec       detail rt    +0.03       0            +10.0    0         62       10,805       frozen RTL; rtl check passes
+R10  d07b1ec       detail rt    +0.03       0            +10.0    0         12       10,805       frozen RTL; stopped at 300 min
 ===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================

@@ -22,9 +22,9 @@ the keep-out) and 48.1% (east).
 
 The design is not signed off. No run has yet carried the design through
 detailed routing to a whole sign-off run. Run R10, `make signoff` from a
-clean checkout of the frozen RTL, was in detailed routing with 62
-violations left after seven iterations when this landed; the logic checks
-ran on its database after global route and pass. The open items stand in
+clean checkout of the frozen RTL, stopped at the Makefile's 300-minute
+limit for detailed routing with 12 violations left; the logic checks ran
+on its database after global route and pass. The open items stand in
 `signoff/pending` and below.
 
 **RTL freeze.** The RTL is frozen at commit 60776f4. From it on, an RTL
@@ -53,7 +53,7 @@ estimates.
 | Setup slack, SS, func, 889 ps | not negative | +0.03 ps after global route (flow estimate) | R10 | 5f5977c |
 | Hold slack, FF | not negative | +10.0 ps after global route (flow estimate with its 10-ps margin) | R10 | 5f5977c |
 | Global-route overflow | none | 0 (14.5% of resources) | R10 | 5f5977c |
-| Detailed routing violations | none | 62 after iteration 7, still routing | R10 | 5f5977c |
+| Detailed routing violations | none | 12 when the 300-minute limit stopped iteration 10 | R10 | 5f5977c |
 | SRAM clock lead at FF (finding R8) | at least 60 ps | 66.0 to 90.4 ps after the tree (placement parasitics) | R10 | 5f5977c |
 | Starting utilization | 53% | 53.0% | CI rehearsal, `make check-floorplan` | 5f5977c |
 | Outline | W = 1.6 H, fixed at freeze | 262.008 x 163.728 um (42,898 um²), frozen | R10 floorplan | 5f5977c |
@@ -87,9 +87,9 @@ Icarus since commit b54a03e and was not run in that time, and the
 Open:
 
 - No run has finished detailed routing yet. R10 (clean checkout of the
-  frozen RTL) ended its seventh iteration with 62 violations; from the
-  sixth iteration on, the router ran on one thread for 24 to 29 minutes an
-  iteration and fixed one or two violations each time
+  frozen RTL) was stopped by the 300-minute limit in iteration 10 with 12
+  violations; iterations 6 to 8 ran on one thread for about 25 minutes
+  each and fixed one violation between them
   (runs/r10_frozen_rtl_pass.rst). The next pass is to end the router's
   iterations once the count stops falling and clear the rest by a scripted
   ECO stage on the routed database.
