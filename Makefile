@@ -15,17 +15,25 @@ STAMPS  = $(WORK)/stamps
 # twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Detailed routing runs alone and takes most of the run, so it gets twelve
+# threads; every other stage runs on eight, so that two runs fit side by
+# side. Both counts are fixed, since results follow the thread count.
+override ROUTE_CORES := 12
+
+ORFS_ON = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(WORK)) \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(1) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS       = $(call ORFS_ON,$(NUM_CORES))
+ORFS_ROUTE = $(call ORFS_ON,$(ROUTE_CORES))
 
 # A stage that runs past 45 minutes, several times its usual time, is not
 # converging and is stopped. Detailed routing took 62 minutes for its first
 # iteration alone at 74,000 cells (R08), so it gets five hours.
 STAGE_LIMIT = timeout 45m
 ROUTE_LIMIT = timeout 300m
+ECO_LIMIT   = timeout 90m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
   check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case clock-report \
@@ -71,6 +79,7 @@ CTS_INPUTS = \
 
 ROUTE_INPUTS = \
   flow/route_layers.tcl \
+  flow/route_eco.tcl \
   flow/config.mk\#Routing\ and\ finishing
 
 # ----------------------------------------------------------------------
@@ -130,9 +139,16 @@ $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/route
 	$(STAGE_LIMIT) $(ORFS) do-5_1_grt
 
-# Detailed routing of the flat design takes about an hour on eight threads.
+# Detailed routing, then the route ECO on the violations that it leaves
+# (flow/route_eco.tcl). An ECO that ends without its closing line, by an
+# error or the time limit, leaves the main routing in place, and the flow
+# goes on to the GDS, whose violations sign-off then counts.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ROUTE_LIMIT) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_LIMIT) $(ORFS_ROUTE) do-5_2_route
+	-$(ECO_LIMIT) $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	grep -h '^Route ECO: ' $(LOGS)/5_2_route_eco.log | tail -1 | grep -q 'nothing to do\|written to\|stands' \
+	  || echo 'Route ECO did not finish: the main routing stands' | tee $(LOGS)/5_2_route_eco.status
+	$(STAGE_LIMIT) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(STAGE_LIMIT) $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

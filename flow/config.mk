@@ -82,3 +82,11 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(DDCE_ROOT)/flow/route_layers.tcl
+
+# The router stops after its sixth iteration: in R10 those six took 157
+# minutes and left 81 violations, all in one spot, and the iterations after
+# them ran on one thread for up to an hour each. What is left goes to the
+# route ECO stage (flow/route_eco.tcl).
+export DETAILED_ROUTE_END_ITERATION = 6
+export ROUTE_ECO_ROUNDS             = 2
+export ROUTE_ECO_ITERATIONS         = 5

@@ -7,6 +7,114 @@ source $::env(DDCE_ROOT)/flow/clock_arrival.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# ----------------------------------------------------------------------
+# Reorder word gates
+# ----------------------------------------------------------------------
+
+# The row reorder buffer has a clock gate for each of its 64 words, and
+# each word's 32 flops lie across the whole array, interleaved by bit. The
+# placer therefore packs the 64 gates into one spot of some 6 x 8 um, and
+# the tree builder puts each word's root buffer beside its gate, so that
+# 128 clock nets with double spacing leave that spot. In R10 all 81
+# routing violations left after the fifth router iteration, and the
+# iterations that ran on one thread for hours, lay within 20 um of it. The
+# gates, each with its root buffer beside it, are spread here on an 8 x 8
+# grid over the middle of the array, ahead of timing repair.
+proc below_gate {inst} {
+  set found {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match "BUF*" $master] || [string match "INV*" $master])} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set word_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_reorder\.g_word\\\[([0-9]+)\\\]\.u_word_gate\.u_icg$} [$inst getName] -> word]} {
+    dict set word_gates $word $inst
+  }
+}
+if {[dict size $word_gates] != 64} {
+  utl::error FLW 945 "Found [dict size $word_gates] of the 64 reorder word gates."
+}
+
+# The array's extent: the middle 70% of its flops' span in each direction.
+set xs {}
+set ys {}
+dict for {word gate} $word_gates {
+  foreach net [below_gate $gate] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" \
+          && [string match "SDFH*" [[[$iterm getInst] getMaster] getName]]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+}
+if {[llength $xs] != 2048} {
+  utl::error FLW 946 "Found [llength $xs] of the 2,048 reorder word flops."
+}
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set x0 [lindex $xs [expr {int(0.15 * 2048)}]]
+set x1 [lindex $xs [expr {int(0.85 * 2048)}]]
+set y0 [lindex $ys [expr {int(0.15 * 2048)}]]
+set y1 [lindex $ys [expr {int(0.85 * 2048)}]]
+utl::report [format "Clock: reorder words span %.1f-%.1f x %.1f-%.1f um (middle 70%%)" \
+  [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+
+set moved 0
+dict for {word gate} $word_gates {
+  set column [expr {$word % 8}]
+  set row    [expr {$word / 8}]
+  set x [expr {int($x0 + ($x1 - $x0) * ($column + 0.5) / 8.0)}]
+  set y [expr {int($y0 + ($y1 - $y0) * ($row + 0.5) / 8.0)}]
+  $gate setLocation $x $y
+  incr moved
+  # The root buffer is the only load of the gate's output.
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match "BUF*" [[[lindex $loads 0] getMaster] getName]]} {
+    [lindex $loads 0] setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+    incr moved
+  }
+}
+utl::report "Clock: $moved reorder word gates and root buffers spread over the array"
+
+# The clock nets below every clock gate are local and short; the double
+# spacing of the tree's root rule stays on the free trees alone.
+set cleared 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach net [below_gate $inst] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+}
+utl::report "Clock: non-default rule taken off $cleared nets below clock gates"
+
 # Port budgets count from the mean arrival at the registers, which the
 # constraints measure once the tree is built.
 set ::clock_tree_built 1

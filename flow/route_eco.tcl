@@ -1,0 +1,150 @@
+# ----------------------------------------------------------------------
+# route_eco.tcl: reroute the nets at the router's last violations
+# ----------------------------------------------------------------------
+
+# Detailed routing stops after a fixed number of iterations
+# (DETAILED_ROUTE_END_ITERATION), since in R10 its last iterations ran on
+# one thread for hours in a single spot. This stage reads the violations
+# that are left, takes the wires off every net that they name (and every
+# signal net of an instance that they name), and routes those nets again
+# from their global-route guides, in up to ROUTE_ECO_ROUNDS rounds of
+# ROUTE_ECO_ITERATIONS iterations each.
+#
+# The result replaces 5_2_route.odb only when it has fewer violations; the
+# main routing is kept as 5_2_route_main.odb, with its report. A round that
+# stops with an error leaves the main routing in place, and the stage then
+# fails, so that the flow's log shows it.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set main_db  $results/5_2_route.odb
+set main_rpt $reports/5_route_drc.rpt
+
+foreach name {ROUTE_ECO_ROUNDS ROUTE_ECO_ITERATIONS} {
+  if {![info exists ::env($name)] || ![string is integer -strict $::env($name)]} {
+    utl::error FLW 950 "$name is not set to a whole number."
+  }
+}
+if {![file exists $main_rpt]} {
+  utl::error FLW 951 "No router report at $main_rpt."
+}
+
+# Violations of a router report: a list of {type sources}. Every line must
+# be one of the three kinds that the router writes.
+proc read_violations {path} {
+  set violations {}
+  set f [open $path r]
+  set type ""
+  set number 0
+  while {[gets $f line] >= 0} {
+    incr number
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      lappend violations [list $type {}]
+    } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
+      if {![llength $violations]} {
+        utl::error FLW 952 "$path line $number: sources before a violation."
+      }
+      lset violations end 1 [string trim $sources]
+    } elseif {[regexp {^\s+bbox = } $line] || [string trim $line] eq ""} {
+      continue
+    } else {
+      utl::error FLW 953 "$path line $number not understood: $line"
+    }
+  }
+  close $f
+  return $violations
+}
+
+# Nets named by the violations, by name.
+proc violation_nets {block violations} {
+  set nets [dict create]
+  foreach violation $violations {
+    foreach source [split [lindex $violation 1] " "] {
+      if {$source eq ""} {
+        continue
+      }
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          utl::error FLW 954 "Violation names net $name, which is not in the design."
+        }
+        dict set nets $name $net
+      } elseif {[regexp {^inst:(.*)$} $source -> name]} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          utl::error FLW 955 "Violation names instance $name, which is not in the design."
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET}} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  # Supply nets are special wiring, and stay.
+  dict for {name net} $nets {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      dict unset nets $name
+    }
+  }
+  return $nets
+}
+
+set violations [read_violations $main_rpt]
+set main_count [llength $violations]
+utl::report "Route ECO: $main_count violations after the main iterations"
+if {$main_count == 0} {
+  utl::report "Route ECO: nothing to do"
+  exit 0
+}
+
+load_design 5_2_route.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+
+# The router's own settings, as the flow's detailed route step gives them.
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append route_args " -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) -verbose 1"
+
+set count $main_count
+for {set round 1} {$round <= $::env(ROUTE_ECO_ROUNDS)} {incr round} {
+  set nets [violation_nets $block $violations]
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::report "Route ECO round $round: wires taken off [dict size $nets] nets"
+  set rpt $reports/5_route_drc_eco$round.rpt
+  detailed_route -output_drc $rpt -output_maze $results/maze_eco.log {*}$route_args
+  set violations [read_violations $rpt]
+  set before $count
+  set count [llength $violations]
+  utl::report "Route ECO round $round: $before violations before, $count after"
+  if {$count == 0 || $count >= $before} {
+    break
+  }
+}
+
+if {![design_is_routed]} {
+  utl::error FLW 956 "The design has unrouted nets after the route ECO."
+}
+if {$count < $main_count} {
+  file rename -force $main_db $results/5_2_route_main.odb
+  file copy -force $main_rpt $reports/5_route_drc_main.rpt
+  file copy -force $rpt $main_rpt
+  write_db $main_db
+  utl::report "Route ECO: $main_count violations down to $count; written to 5_2_route.odb"
+} else {
+  utl::report "Route ECO: $main_count violations, $count after the ECO; the main routing stands"
+}
