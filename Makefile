@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 WORK      ?= build/flow
 override NUM_CORES := 8
 
@@ -33,7 +34,7 @@ ORFS_ROUTE = $(call ORFS_ON,$(ROUTE_CORES))
 # iteration alone at 74,000 cells (R08), so it gets five hours.
 STAGE_LIMIT = timeout 45m
 ROUTE_LIMIT = timeout 300m
-ECO_LIMIT   = timeout 90m
+ECO_LIMIT   = timeout 30m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
   check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case clock-report \
@@ -194,6 +195,9 @@ FINAL_DB = $(abspath $(RESULTS)/6_final.odb)
 
 check-final: $(RESULTS)/6_final.odb
 	PLACED_DB=$(FINAL_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+	! PLACED_DB=$(FINAL_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_CASE=$(CURDIR)/tests/cases/floorplan_wire_in_keepout.tcl \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl > $(WORK)/check_final_wire_case.log 2>&1
+	grep -q 'FAIL m_axis_tlast has a wire on M3 in the keep-out' $(WORK)/check_final_wire_case.log
 	DB=$(FINAL_DB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl
 
 # Register, gated-branch and SRAM clock arrivals of the routed design at

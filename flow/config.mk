@@ -90,3 +90,9 @@ export PRE_GLOBAL_ROUTE_TCL   = $(DDCE_ROOT)/flow/route_layers.tcl
 export DETAILED_ROUTE_END_ITERATION = 6
 export ROUTE_ECO_ROUNDS             = 2
 export ROUTE_ECO_ITERATIONS         = 5
+# The ECO repairs hold only where extracted slack is negative: its
+# detailed route on a loaded database was seen to take every net up again
+# (1.75 million violations in its first iteration on R11's database), so
+# it runs only when needed, within 30 minutes, and its result is kept only
+# when it has no more violations than the main routing.
+export ROUTE_ECO_HOLD_MARGIN        = 0

@@ -115,6 +115,136 @@ foreach inst [$block getInsts] {
 }
 utl::report "Clock: non-default rule taken off $cleared nets below clock gates"
 
+# ----------------------------------------------------------------------
+# Long leaf nets
+# ----------------------------------------------------------------------
+
+# In R11 the tree builder left each ring_clk leaf buffer up to 50 um from
+# its 7 to 12 registers, beside a clock inverter on the same net, so that
+# these leaves spanned 63 to 95 um (driver and loads, half perimeter), and
+# 29 clock pins were over the specification's 60-ps clock slew at the
+# typical corner (81.6 ps at worst), a corner that the flow does not time.
+# A leaf net (one that reaches a register's clock pin) whose loads and
+# driver span more than leaf_span um (half perimeter) is split in two
+# around its two loads that lie furthest apart, each half on its own
+# buffer at the half's centre (the second a copy of the first, fed from the
+# same net), until every leaf is within the span. Inverters and buffers
+# of the tree on a leaf count as loads.
+set leaf_span 60.0
+
+proc tree_load {iterm} {
+  set mterm  [[$iterm getMTerm] getName]
+  set master [[[$iterm getInst] getMaster] getName]
+  if {![$iterm isInputSignal]} {
+    return ""
+  }
+  if {$mterm in {CLK clk}} {
+    return sink
+  }
+  if {$mterm eq "A" && ([string match "BUF*" $master] || [string match "INV*" $master])} {
+    return tree
+  }
+  return ""
+}
+
+proc span_of {block points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+}
+
+proc centre_of {group} {
+  set x [expr {int([tcl::mathop::+ {*}[lmap s $group { lindex $s 0 }]] / [llength $group])}]
+  set y [expr {int([tcl::mathop::+ {*}[lmap s $group { lindex $s 1 }]] / [llength $group])}]
+  return [list $x $y]
+}
+
+set split 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set long {}
+  foreach inst [$block getInsts] {
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set sinks 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      set kind [tree_load $iterm]
+      if {$kind eq ""} {
+        set leaf 0
+        break
+      }
+      if {$kind eq "sink"} {
+        incr sinks
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {!$leaf || !$sinks || [llength $loads] < 2} {
+      continue
+    }
+    if {[span_of $block [concat $loads [list [$inst getLocation]]]] > $leaf_span} {
+      lappend long [list $inst $net $loads]
+    }
+  }
+  if {![llength $long]} {
+    break
+  }
+  foreach item $long {
+    lassign $item inst net loads
+    set span [span_of $block [concat $loads [list [$inst getLocation]]]]
+    set far -1
+    foreach p $loads {
+      foreach q $loads {
+        set d [expr {abs([lindex $p 0] - [lindex $q 0]) + abs([lindex $p 1] - [lindex $q 1])}]
+        if {$d > $far} {
+          set far $d
+          set seeds [list $p $q]
+        }
+      }
+    }
+    lassign $seeds p q
+    set first {}
+    set second {}
+    foreach load $loads {
+      set dp [expr {abs([lindex $load 0] - [lindex $p 0]) + abs([lindex $load 1] - [lindex $p 1])}]
+      set dq [expr {abs([lindex $load 0] - [lindex $q 0]) + abs([lindex $load 1] - [lindex $q 1])}]
+      if {$dp <= $dq} {
+        lappend first $load
+      } else {
+        lappend second $load
+      }
+    }
+    incr split
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_leaf_split_$split]
+    set copy_net [odb::dbNet_create $block clock_leaf_split_net_$split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $second {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach {buffer group} [list $inst $first $copy $second] {
+      $buffer setLocation {*}[centre_of $group]
+      $buffer setPlacementStatus PLACED
+    }
+    utl::report [format "Clock: leaf %s (%d loads over %.1f um) split %d + %d" [$net getName] \
+      [llength $loads] $span [llength $first] [llength $second]]
+  }
+}
+utl::report "Clock: $split long leaf nets split"
+
 # Port budgets count from the mean arrival at the registers, which the
 # constraints measure once the tree is built.
 set ::clock_tree_built 1

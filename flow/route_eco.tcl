@@ -1,19 +1,27 @@
 # ----------------------------------------------------------------------
-# route_eco.tcl: reroute the nets at the router's last violations
+# route_eco.tcl: hold repair on extracted parasitics, and rerouting of
+# the nets at the router's last violations
 # ----------------------------------------------------------------------
 
 # Detailed routing stops after a fixed number of iterations
 # (DETAILED_ROUTE_END_ITERATION), since in R10 its last iterations ran on
-# one thread for hours in a single spot. This stage reads the violations
-# that are left, takes the wires off every net that they name (and every
-# signal net of an instance that they name), and routes those nets again
-# from their global-route guides, in up to ROUTE_ECO_ROUNDS rounds of
-# ROUTE_ECO_ITERATIONS iterations each.
+# one thread for hours in a single spot. This stage then works on the
+# routed database:
 #
-# The result replaces 5_2_route.odb only when it has fewer violations; the
-# main routing is kept as 5_2_route_main.odb, with its report. A round that
-# stops with an error leaves the main routing in place, and the stage then
-# fails, so that the flow's log shows it.
+# 1. It extracts the routed parasitics with the kit's extraction rules and
+#    reads them for each corner. Where hold slack at any corner is under
+#    ROUTE_ECO_HOLD_MARGIN (ps), it repairs hold with buffers, places
+#    them, and takes the wires off every net whose pins changed or whose
+#    cells moved. In R11 the flow's hold margin of 10 ps at global route
+#    left one scan link 1.5 ps short at sign-off.
+# 2. It reads the router's violations, and takes the wires off every net
+#    that they name (and every signal net of an instance that they name).
+# 3. It routes the nets without wires again from their guides, in up to
+#    ROUTE_ECO_ROUNDS rounds of ROUTE_ECO_ITERATIONS iterations each.
+#
+# The result replaces 5_2_route.odb; the main routing is kept as
+# 5_2_route_main.odb, with its report. A round that stops with an error
+# leaves the main routing in place, and the flow's log shows it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -22,7 +30,7 @@ set reports $::env(REPORTS_DIR)
 set main_db  $results/5_2_route.odb
 set main_rpt $reports/5_route_drc.rpt
 
-foreach name {ROUTE_ECO_ROUNDS ROUTE_ECO_ITERATIONS} {
+foreach name {ROUTE_ECO_ROUNDS ROUTE_ECO_ITERATIONS ROUTE_ECO_HOLD_MARGIN} {
   if {![info exists ::env($name)] || ![string is integer -strict $::env($name)]} {
     utl::error FLW 950 "$name is not set to a whole number."
   }
@@ -97,13 +105,99 @@ proc violation_nets {block violations} {
 set violations [read_violations $main_rpt]
 set main_count [llength $violations]
 utl::report "Route ECO: $main_count violations after the main iterations"
-if {$main_count == 0} {
-  utl::report "Route ECO: nothing to do"
-  exit 0
-}
 
 load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Hold on extracted parasitics
+# ----------------------------------------------------------------------
+
+proc read_extraction {path} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $path
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $path
+  }
+}
+
+proc worst_hold {} {
+  set worst ""
+  foreach corner $::env(CORNERS) {
+    set slack [worst_slack -min -corner $corner]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+read_extraction $spef
+set hold_before [worst_hold]
+utl::report [format "Route ECO: worst hold %.2f ps on the extracted main routing" $hold_before]
+
+set changed [dict create]
+if {$hold_before < $::env(ROUTE_ECO_HOLD_MARGIN)} {
+  # Pins of every net and places of every cell, to find what changed.
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  }
+  set places_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set places_before [$inst getName] [$inst getLocation]
+  }
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+  detailed_placement
+  check_placement
+
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set changed $name $net
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne [$inst getLocation]} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      dict unset changed $name
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  utl::report "Route ECO: hold repair changed or moved the pins of [dict size $changed] nets ($moved cells new or moved)"
+}
+
+# ----------------------------------------------------------------------
+# Rerouting
+# ----------------------------------------------------------------------
+
+if {$main_count == 0 && ![dict size $changed]} {
+  utl::report "Route ECO: nothing to do"
+  exit 0
+}
 
 # The router's own settings, as the flow's detailed route step gives them.
 set route_args ""
@@ -116,6 +210,7 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append route_args " -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) -verbose 1"
 
 set count $main_count
+set rpt $main_rpt
 for {set round 1} {$round <= $::env(ROUTE_ECO_ROUNDS)} {incr round} {
   set nets [violation_nets $block $violations]
   foreach net [dict values $nets] {
@@ -124,14 +219,14 @@ for {set round 1} {$round <= $::env(ROUTE_ECO_ROUNDS)} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::report "Route ECO round $round: wires taken off [dict size $nets] nets"
+  utl::report "Route ECO round $round: wires taken off [dict size $nets] nets at violations"
   set rpt $reports/5_route_drc_eco$round.rpt
   detailed_route -output_drc $rpt -output_maze $results/maze_eco.log {*}$route_args
   set violations [read_violations $rpt]
   set before $count
   set count [llength $violations]
   utl::report "Route ECO round $round: $before violations before, $count after"
-  if {$count == 0 || $count >= $before} {
+  if {$count == 0 || ($round > 1 && $count >= $before)} {
     break
   }
 }
@@ -139,12 +234,19 @@ for {set round 1} {$round <= $::env(ROUTE_ECO_ROUNDS)} {incr round} {
 if {![design_is_routed]} {
   utl::error FLW 956 "The design has unrouted nets after the route ECO."
 }
-if {$count < $main_count} {
-  file rename -force $main_db $results/5_2_route_main.odb
-  file copy -force $main_rpt $reports/5_route_drc_main.rpt
-  file copy -force $rpt $main_rpt
-  write_db $main_db
-  utl::report "Route ECO: $main_count violations down to $count; written to 5_2_route.odb"
-} else {
-  utl::report "Route ECO: $main_count violations, $count after the ECO; the main routing stands"
+
+read_extraction $spef
+set hold_after [worst_hold]
+utl::report [format "Route ECO: worst hold %.2f ps on the extracted ECO routing" $hold_after]
+
+if {$count > $main_count} {
+  utl::report "Route ECO: $main_count violations before, $count after; the main routing stands"
+  exit 0
 }
+file rename -force $main_db $results/5_2_route_main.odb
+file copy -force $main_rpt $reports/5_route_drc_main.rpt
+if {$rpt ne $main_rpt} {
+  file copy -force $rpt $main_rpt
+}
+write_db $main_db
+utl::report "Route ECO: $main_count violations and [format %.2f $hold_before] ps of hold before, $count and [format %.2f $hold_after] ps after; written to 5_2_route.odb"

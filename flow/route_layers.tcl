@@ -10,3 +10,9 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# Hold repair at global route works on estimated parasitics. In R11 its
+# 10-ps margin left one scan link (QN to SI in the refinement bank) 1.5 ps
+# short at the fast corner once extracted, both in sign-off and in the
+# route ECO's own extraction, so the repair at this stage keeps 15 ps.
+set ::env(HOLD_SLACK_MARGIN) 15

@@ -132,34 +132,42 @@ foreach net [$block getNets] {
 }
 
 # Signal wires, once routed, keep out of it below M8 as well.
-set shape [odb::dbShape]
 set routed_nets 0
+set wire_shapes 0
+set paths [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
   incr routed_nets
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    set box [$shape getBox]
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
+  $paths begin $wire
+  set inside 0
+  while {!$inside && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      incr wire_shapes
+      set shape [$piece cget -shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
       }
-      set layer [$via getTopLayer]
-    } else {
-      set layer [$shape getTechLayer]
-    }
-    if {[$layer getRoutingLevel] <= 7 && [overlaps $block $box $keepout]} {
-      fail "[$net getName] has a wire on [$layer getName] in the keep-out"
-      break
+      if {[$layer getRoutingLevel] <= 7 && [overlaps $block $box $keepout]} {
+        fail "[$net getName] has a wire on [$layer getName] in the keep-out"
+        set inside 1
+        break
+      }
     }
   }
 }
-puts "routed signal nets $routed_nets"
+puts "routed signal nets $routed_nets, $wire_shapes wire shapes read"
 
 # ----------------------------------------------------------------------
 # SRAM wall
