@@ -8,7 +8,10 @@ Runs
 Each run that decided something is listed below with its record. Setup
 slack is at the slow corner in the functional mode (ideal clocks before
 the tree), hold is at the fast corner once the tree is built, and the area
-is the standard-cell area.
+is the standard-cell area. From R11 on, WNS and hold are the sign-off
+command's, on extracted parasitics, and DRC counts the deck's markers in
+judged rules (R11: M6.W.2 195, V7.M7.EN.1 73, on 92 of 459 windows); the
+router itself ended with none in both runs.
 
 ===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================
 Run  RTL commit    Stage        WNS (ps)    TNS (ps)     Hold     Overflow  DRC      Area (um2)   Decision
@@ -22,4 +25,6 @@ R06  5ab3421       detail rt    +0.1        0            +10.0    0         --  
 R08  b54a03e       detail rt    +0.1        0            +10.0    0         21,743   10,868       routing in progress (iteration 0)
 R09  b54a03e       detail rt    +1.2        0            +10.0    0         8,878    not kept     capacity by layer (machine shut down)
 R10  d07b1ec       detail rt    +0.03       0            +10.0    0         12       10,805       frozen RTL; stopped at 300 min
+R11  60776f4       sign-off     +7.0        0            -1.5     0         268      10,805       word gates spread: routed in 19 min
+R12  60776f4       sign-off     +8.5        0            +3.4     0         0        11,064       SIGNOFF PASS (commit ff12ba5)
 ===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================

@@ -9,23 +9,25 @@ AXI4-Stream. It is one flat ASAP7 hard macro, `konya_ddce`, with eight
 `fakeram_256x128` SRAMs, timed at 889 ps (1.125 GHz) on `core_clk`, with a
 configuration ring on its own 100 MHz `ring_clk`.
 
-![Placement](runs/placement.png)
+![Routed layout](runs/layout.png)
 
-Placement of run R08 after the clock tree (the RTL before freeze) (`runs/placement.png`, drawn by
-`scripts/placement_picture.py`): the SRAM wall (dark blue) along the north
-edge as four facing pairs, the PLL keep-out (pink, south) and the ring-pin
-gap (pink, north). Transform in blue, refinement bank in mauve, path search
-in green, captures in gold, record output in orange, ring and crossings in
-grey. No routed layout has been drawn yet, because no run has finished
-routing. The logic band's densities are 46.2% (west), 56.1% (middle, over
-the keep-out) and 48.1% (east).
+Routed layout of run R12 (`runs/layout.png`, drawn from its GDS by
+`scripts/layout_picture.py`): the SRAM wall along the north edge as four
+facing pairs, the logic band below it, and the PLL keep-out in the south,
+crossed only by the M8 and M9 straps (outlines). M2 red, M3 green, M4
+orange, M5 violet, M6 cyan, M7 pink.
 
-The design is not signed off. No run has yet carried the design through
-detailed routing to a whole sign-off run. Run R10, `make signoff` from a
-clean checkout of the frozen RTL, stopped at the Makefile's 300-minute
-limit for detailed routing with 12 violations left; the logic checks ran
-on its database after global route and pass. The open items stand in
-`signoff/pending` and below.
+**Signed off.** Run R12, `make signoff` from a clean checkout of commit
+ff12ba5 with an empty environment, built the design from the frozen RTL
+to GDS and ended with `SIGNOFF PASS konya_ddce: 28 passed` (every check
+of the sign-off command in both modes at the slow, typical and fast
+corners), and every project script passed: scan shift through all eight
+chains of the final netlist and its bad-input case, the four-state reset
+run, the floorplan, keep-out and scan check with the SLVT share on the
+final database, and the clock report. `signoff/pending` is empty. The
+sign-off command's DRC deck ran on 92 of the die's 459 windows (its
+default draw); the other windows were not run. Record:
+`runs/r12_signoff_pass.rst`; figures: `runs/signoff.csv`.
 
 **RTL freeze.** The RTL is frozen at commit 60776f4. From it on, an RTL
 change needs a reason from a report, a review or a failing test. The
@@ -45,62 +47,67 @@ estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Frame period (sustained workload) | at most 9,375 cycles | 9,375 | CI rehearsal, `signoff --only bench` | 5f5977c |
-| Latency, last window sample to last record | at most 8,600 cycles | 6,377 | CI rehearsal, `signoff --only bench` | 5f5977c |
-| Stall run (30% tready low) | records identical | identical | CI rehearsal, `+test=stall +seed=1` | 5f5977c |
-| RTL coverage (lines, branches) | 90% each | 98.7%, 97.4% | CI rehearsal, `signoff --only coverage` | 5f5977c |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | CI rehearsal, `signoff --only mutants` | 5f5977c |
-| Setup slack, SS, func, 889 ps | not negative | +0.03 ps after global route (flow estimate) | R10 | 5f5977c |
-| Hold slack, FF | not negative | +10.0 ps after global route (flow estimate with its 10-ps margin) | R10 | 5f5977c |
-| Global-route overflow | none | 0 (14.5% of resources) | R10 | 5f5977c |
-| Detailed routing violations | none | 12 when the 300-minute limit stopped iteration 10 | R10 | 5f5977c |
-| SRAM clock lead at FF (finding R8) | at least 60 ps | 66.0 to 90.4 ps after the tree (placement parasitics) | R10 | 5f5977c |
-| Starting utilization | 53% | 53.0% | CI rehearsal, `make check-floorplan` | 5f5977c |
-| Outline | W = 1.6 H, fixed at freeze | 262.008 x 163.728 um (42,898 um²), frozen | R10 floorplan | 5f5977c |
-| `LANES` | 2 to 4, nearest 50,000 cells | 2 (62,913 cells synthesized) | R01, R10 | 5f5977c |
-| Scan chains | 8, by domain, none ending on a synchronizer | 7 x 1,629 to 1,630 on `core_clk`, 185 on `ring_clk` | R10 | 5f5977c |
-| Scan shift through every chain | no mismatch | 40,602 bits, none (netlist after global route of R05) | `scripts/scan_shift.sh` | 0652d79 |
-| SLVT share | at most 35% of cells | 7.12% (placed) | CI rehearsal, `make check-vt` | 5f5977c |
-| No control output unknown after reset (Icarus, four-state) | none unknown | none in 1,023 core and 91 ring cycles | `make four-state` | 60776f4 |
-| Logic checks on the R10 database after global route | pass | size, equiv, rtl, structure, crossings, gatesim, placement, macros pass (rtl with one constant compare point on random cycles) | scratch `signoff run --only` | 5f5977c |
-| Setup and hold after extraction, both modes | no negative slack | not run yet | | |
-| Static IR drop | at most 3% | not run yet | | |
-| DRC, LVS | clean | not run yet | | |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R12 | ff12ba5 |
+| Frame period (sustained workload) | at most 9,375 cycles | 9,375 | R12, `bench` | ff12ba5 |
+| Latency, last window sample to last record | at most 8,600 cycles | 6,377 | R12, `bench` | ff12ba5 |
+| Stall run (30% tready low) | records identical | identical | R12, `bench` | ff12ba5 |
+| RTL coverage (lines, branches) | 90% each | 98.7%, 97.4% | R12, `coverage` | ff12ba5 |
+| Mutants caught | 85% of all, 70% in control | 28 of 30 (93.3%), 17 of 20 (85%) | R12, `mutants` | ff12ba5 |
+| Setup slack, SS, both modes, 889 ps, extracted | not negative | +8.5 ps | R12, `slack` | ff12ba5 |
+| Hold slack, FF, both modes, extracted | not negative | +3.4 ps | R12, `slack` | ff12ba5 |
+| Clock slew, TT | at most 60 ps | 47.0 ps | R12, `clocks` | ff12ba5 |
+| Port skew, `core_clk`, SS | at most 44.45 ps | 36.2 ps | R12, `clocks` | ff12ba5 |
+| SRAM clock lead at FF (finding R8) | at least 60 ps | 81.0 to 118.4 ps (routed, extracted) | R12, `make clock-report` | ff12ba5 |
+| Global-route overflow | none | 0 (14.3% of resources) | R12 | ff12ba5 |
+| Detailed routing violations | none | 0 after six iterations, 25 minutes | R12 | ff12ba5 |
+| DRC | clean | pass (92 of 459 windows run) | R12, `drc` | ff12ba5 |
+| LVS (metal and vias traced to cell pins; the kit has no deck) | clean | 0 shorts, 0 of 77,137 nets open | R12, `lvs` | ff12ba5 |
+| Static IR drop | at most 3% | 1.29% (VDD), 1.02% (VSS) | R12, `ir` | ff12ba5 |
+| Power, workload, TT | figure | 78.4 mW | R12, `power` | ff12ba5 |
+| Starting utilization | 53% | 53.0% | R12, `make check-final` | ff12ba5 |
+| Outline | W = 1.6 H, fixed at freeze | 262.008 x 163.728 um (42,898 um²) | R12 | ff12ba5 |
+| `LANES` | 2 to 4, nearest 50,000 cells | 2 (62,913 cells synthesized) | R01, R12 | ff12ba5 |
+| Scan chains | 8, by domain, none ending on a synchronizer | 7 x 1,629 to 1,630 on `core_clk`, 185 on `ring_clk` | R12 | ff12ba5 |
+| Scan shift through every chain of the final netlist | no mismatch | 8 chains, 11,594 flops, none | R12, `make scan-shift` | ff12ba5 |
+| SLVT share | at most 35% of cells | 6.36% (final) | R12, `make check-final` | ff12ba5 |
+| No control output unknown after reset (Icarus, four-state) | none unknown | none in 1,023 core and 91 ring cycles | R12, `make four-state` | ff12ba5 |
+| Standard-cell area | figure | 11,064 um² | R12 | ff12ba5 |
 
 ## Status
 
-Closed at this landing: scan (eight chains stitched by location after global
-placement, the synchronizer first stages left as plain flops, every clock
-gate's test enable on `scan_en`) with its own shift simulation and a floorplan
-check that traces the chains; the clock tree step (SRAM clock pins hung early
-on the tree, gated branches balanced and reported at both corners, port
-register branches moved to the register mean, constraints read again before
-repair); the flow through routing, fill and GDS in the Makefile, and
-`make signoff`; coverage in CI; crossings listed for the sign-off command;
-the complex multipliers' registers kept under their RTL names.
+Closed: the whole flow from a clean checkout to GDS and SIGNOFF PASS (R12);
+scan (eight chains stitched by location, none crossing a domain or ending
+on a synchronizer's first stage, every clock gate's test enable on
+`scan_en`) with its shift simulation on the final netlist; the clock tree
+(SRAM clock pins early by at least 60 ps at the fast corner, gated
+branches balanced, port registers moved to the register mean, constraints
+read again before repair); coverage in CI; the RTL freeze; the hand-off
+views (`make views` ran on R12's final database: abstract LEF, Liberty at
+the slow and fast corners, each written in a session of its own).
 
-Closed since: the RTL freeze (the `rtl` check passes on R10's database
-after global route), the four-state run, which had not compiled under
-Icarus since commit b54a03e and was not run in that time, and the
-`views` target for the hand-off views.
+How the last misses were closed (records in `runs/`):
+
+- R10's detailed routing ran 300 minutes and stopped with 12 violations.
+  All its late violations lay beside the 64 clock gates of the row
+  reorder buffer, which the placer had packed into 6 x 8 um with their
+  root buffers and 128 double-spaced clock nets. Spreading the gates over
+  their array and taking the double spacing off the clock nets below the
+  gates brought routing to 0 violations in 19 to 25 minutes (R11, R12).
+- R11, the first whole sign-off, failed `drc` (via stacks from M5 straight
+  to M8), `clocks` (ring_clk leaves of up to 95 um, 81.6 ps at TT) and
+  `slack` (one scan link at -1.5 ps of hold). R12 adds M7 straps, splits
+  long clock leaves, and keeps 15 ps of hold margin at global route.
 
 Open:
 
-- No run has finished detailed routing yet. R10 (clean checkout of the
-  frozen RTL) was stopped by the 300-minute limit in iteration 10 with 12
-  violations; iterations 6 to 8 ran on one thread for about 25 minutes
-  each and fixed one violation between them
-  (runs/r10_frozen_rtl_pass.rst). The next pass is to end the router's
-  iterations once the count stops falling and clear the rest by a scripted
-  ECO stage on the routed database.
-- A whole `make signoff` from a clean checkout has not run to the end, so
-  timing after extraction, power, IR drop, DRC and LVS have no figure yet,
-  and `signoff/pending` holds no row from a whole run.
-- `make views` (abstract LEF, Liberty at each corner, links to the final
-  netlist, SPEF and GDS) was tried only on R10's database after global
-  route with placement parasitics; it has not run on a final database.
-- The scan shift simulation last ran on the netlist after global route of
-  R05 (commit 0652d79), not on the frozen netlist.
+- The DRC deck runs on a draw of 92 of the die's 459 windows; the other
+  367 windows have not been run.
+- The route ECO stage (`flow/route_eco.tcl`) has not yet changed a
+  database: in R11 and R12 the router finished clean and hold was
+  positive. Its one trial, a hold repair on a copy of R11's routed
+  database, made the router take every net up again (1.75 million
+  violations in its first iteration) and was stopped; the stage now keeps
+  a result only when it has no more violations than the main routing.
 
 ## Known weaknesses
 
@@ -108,8 +115,8 @@ Open:
   enter the top-four list, so its forwarding path is tested only by the
   top-level runs. A probe with such vectors passed on the design and failed
   on a copy without the forwarding.
-- Two mutants over all modules and three in control logic survive (CI
-  rehearsal of 5f5977c): a power-stage offset register (12) whose inverted
+- Two mutants over all modules and three in control logic survive (R12,
+  as in the CI rehearsal of 5f5977c): a power-stage offset register (12) whose inverted
   bit also feeds its own hold path, so it toggles on every gated edge and
   is read an odd number of edges after each load, where the value is
   right; the lost reset of a valid flag (20) that clears itself within the
@@ -128,19 +135,20 @@ Open:
   falls. This is safe because the core finishes a copy within about 4.4 ns,
   well inside the 10 ns ring period; a faster ring clock would need a
   longer hold-off.
-- About 8,800 hold buffers are added after the tree (8,778 in R10), most
-  of them on scan links (5,346 in R05), whose direct `QN` to `SI` paths
-  are shorter than the hold time, 8 ps of uncertainty and the flow's
-  10-ps margin. They cost about 8% of the standard-cell area and crowd M2,
-  where most detailed-routing violations lie.
-- The SRAM clock pins lead the register mean by up to 90 ps at the fast
-  corner and 154 ps at the slow one (R10), more than the 60 ps needed,
-  which is taken from the setup of the SRAM inputs.
+- About 12,800 hold buffers are added (9,027 after the tree and 3,790 at
+  global route with its 15-ps margin in R12), most of them on scan links
+  (5,346 in R05), whose direct `QN` to `SI` paths are shorter than the
+  hold time, 8 ps of uncertainty and the flow's margin. They cost about
+  10% of the standard-cell area.
+- The SRAM clock pins lead the register mean by up to 118 ps at the fast
+  corner and 191 ps at the slow one (R12, routed), more than the 60 ps
+  needed, which is taken from the setup of the SRAM inputs.
 - The scan shift simulation is two-state and zero-delay: it does not show
   shift-mode timing, and runs both clocks in phase.
-- `runs/signoff.csv` does not exist yet: `make signoff SIGNOFF_ARGS=--record`
-  writes it at the first whole run, and the `record` check fails until
-  then.
+- Hold slack after extraction is +3.4 ps at the fast corner (R12): the
+  flow's estimate at global route ran 11.5 ps optimistic on one path in
+  R11, so a layout change can bring a hold miss back; the route ECO's
+  extraction then shows it before the GDS.
 
 ## Layout of the repository
 
@@ -174,12 +182,12 @@ The project needs these tools on the machine:
 |---|---|
 | `.ci/run` | the test command: installs what is missing, then `make ci` |
 | `make ci` | lock, design, bench, coverage and mutants by `signoff`, the model's tests, the unit tests, the flow through placement with scan stitching, `signoff run --early` on the placed database, the floorplan and scan check with its two bad-input cases, and the SLVT share |
-| `make gds` | synthesis, floorplan, placement, scan stitching, clock tree, routing, fill and GDS into `build/flow` |
+| `make gds` | synthesis, floorplan, placement, scan stitching, clock tree, global and detailed routing (detailed routing on 12 threads, the rest on 8), the route ECO stage, fill and GDS into `build/flow` |
 | `make signoff` | `make gds`, then `signoff run signoff/konya_ddce.toml` (every check, both modes, slow and fast corners) and the project's own scripts: scan shift and its bad-input case, four-state reset run, floorplan and scan check and SLVT share on the final database, and the clock report at both corners |
 | `make place`, `make cts`, `make global-route`, `make route`, `make final` | the flow up to that stage; each stage reruns when the content of its inputs changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make check-final` | the same check and the SLVT share on the final database |
+| `make check-final` | the same check on the final database, including signal wires in the keep-out (with a bad-input case that draws one), and the SLVT share |
 | `make scan-shift` | traces the eight chains of the final netlist and shifts through all of them |
 | `make clock-report` | register, gated-branch and SRAM clock arrivals of the routed design at both corners |
 | `make unit` | the unit testbenches |
