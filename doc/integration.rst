@@ -108,8 +108,9 @@ The macro routes its signals on M1 to M7.
 ========
 
 The supply pins are the macro's M9 straps, which the SoC grid connects
-to. The macro's grid uses M1 and M2 rails, M5
-and M6 straps, and M8 and M9 straps. The macro is signed off for a static
+to. The macro's grid uses M1 and M2 rails, M5,
+M6 and M7 straps, and M8 and M9 straps; the M7 straps (0.544 um wide,
+10.8-um pitch) take some of the M7 signal tracks. The macro is signed off for a static
 IR drop of at most 3% per rail within the macro, with each SRAM taken at
 2.5 mW. Because the SoC's drop to the M9 straps adds to this, the SoC's IR
 limit must be shared out between the two levels.

@@ -678,9 +678,12 @@ South      ``scan_en``, ``scan_in``, ``scan_out``, in the      17
 7.6 Power grid
 --------------
 
-The grid consists of M1 and M2 rails along the rows, M5 and M6 straps,
-and M8 and M9 straps. The M8 and M9 straps are the only grid layers that
-cross the keep-out. The supply pins are the M9 straps. The static IR drop
+The grid consists of M1 and M2 rails along the rows, M5, M6 and M7
+straps, and M8 and M9 straps, each layer joined to the next one that it
+crosses; no via stack skips a strap layer, since a stack from M5 straight
+to M8 leaves M6 and M7 pads as tall as the M8 strap, over the kit's
+640-nm maximum M6 width. The M8 and M9 straps are the only grid layers
+that cross the keep-out. The supply pins are the M9 straps. The static IR drop
 must stay within 3% per rail, 19 mV at 0.63 V, with each SRAM taken at
 2.5 mW, its figure when accessed every cycle.
 
