@@ -195,5 +195,5 @@ The project needs these tools on the machine:
 | `make four-state` | Icarus reset run from unknown inputs; no control output may stay unknown |
 | `make views` | abstract LEF and Liberty timing models of the final layout at both corners, with links to its netlist, SPEF and GDS, into `build/views` |
 
-`build/` holds every generated file and is never committed. A clean checkout ran `.ci/run` to the end in 15 minutes on 8
-threads (commit b134163, while R10 was in detailed routing on the same machine).
+`build/` holds every generated file and is never committed. A clean checkout ran `.ci/run` to the end in 16 minutes on 8
+threads with an empty home folder (commit 1dab318, alone on the machine).
