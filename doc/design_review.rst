@@ -14,8 +14,7 @@ Konya-DDCE Specification and Interface carry the fixes.
 
 Tests are named by their testbench run (``+test=NAME``), and runs of the
 flow by their record in ``runs/``. Every testbench run named here passes
-(``signoff run --only bench``). Items still marked planned have not been
-run.
+(``signoff run --only bench``).
 
 
 1. Findings on the plan
@@ -94,7 +93,8 @@ The findings on the plan are given in the following table.
      - Moderate
      - The ring budget binds only in ``func``. Every port is held to 40%
        of the period in ``shift``.
-     - Sign-off timing in ``shift`` at both corners, planned
+     - Sign-off timing in ``shift`` at both corners, run R12 (``slack``
+       passes in both modes)
    * - R8
      - A 60-ps SRAM clock offset built from buffers shrinks to about
        35 ps at the fast corner, against the SRAM's 50-ps hold.
@@ -102,7 +102,9 @@ The findings on the plan are given in the following table.
      - At least 60 ps at the fast corner (about 100 ps at the slow one),
        input setup budgeted with it, and channel room for hold buffers.
      - Hold at the fast corner on the SRAM inputs after clock tree
-       synthesis, with the offset reported at both corners, planned
+       synthesis, with the offset reported at both corners, run R12
+       (lead of 81.0 to 118.4 ps at the fast corner, routed and
+       extracted, ``make clock-report``)
    * - R9
      - At ``LANES`` = 4 the east third holds about 2,900 um² of cells,
        55% before repair.

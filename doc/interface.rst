@@ -291,12 +291,26 @@ Address    Name                  Access  Reset   Content
 0x10-0x13  ``NOISE_MEAN1``       r       0x00    Antenna 1, as ``NOISE_MEAN0``
 =========  ====================  ======  ======  ===========================================
 
-The registers from 0x08 up are copies of core registers. They follow the
-core's values with the delay of the status handshake, a few ``ring_clk``
-cycles. After a ring reset they read 0 until the next status transfer,
-and after a core reset they show 0 once the next transfer is done.
-``COMMIT`` bit 1 is the core's ``active_valid`` synchronized to
-``ring_clk``.
+The registers from 0x08 up are copies of core registers, which status
+transfers bring across while both domains are out of reset. A transfer
+takes all the values at one ``core_clk`` edge and holds them until the
+ring side has acknowledged, and the ring registers load them at the third
+``ring_clk`` edge after that. A read returns the value that the register
+holds before the edge that loads the returned ``DATA`` byte into
+``ring_out_data``. A value read was therefore taken in the core more than
+three ``ring_clk`` cycles before that edge, and the values of one
+transfer come from the same ``core_clk`` cycle. The next transfer starts
+when the request and the acknowledge have both fallen again, about every
+six ``ring_clk`` cycles.
+
+After a ring reset the registers read 0 until the next transfer. After a
+core reset the core starts no transfer for 63 cycles, so that a request
+cut short by the reset has cleared the ring side first. The first
+transfer then takes its values at the 66th ``core_clk`` edge after the
+pin rises at the earliest. A core reset alone therefore leaves the values
+from before it readable up to the third ``ring_clk`` edge after that
+one, and the registers show 0 once that transfer is done. ``COMMIT`` bit
+1 is the core's ``active_valid`` synchronized to ``ring_clk``.
 
 
 7. Frame constants
@@ -372,6 +386,16 @@ measured at the pins.
        the parity is freed and ``MISALIGN_COUNT`` advances. The late
        ``tuser`` opens a new pair, which also times out and counts
        once more. No records are sent for either.
+   * - A second ``tuser`` on the antenna that opened a pending pair, before
+       the other antenna's
+     - The pending pair is closed as unpaired and ``MISALIGN_COUNT``
+       advances once. Its capture is stopped and, unless it was an
+       overrun, its parity is freed. The second ``tuser`` opens a new pair
+       as usual. A closed pair, unlike one that times out, does not give
+       its parity back to the next pair, so after an accepted pair the new
+       one takes the other parity and is an overrun if that parity is
+       held. A ``tuser`` of the other antenna in the same cycle pairs with
+       the new one.
    * - One antenna sends no frame
      - The other antenna's ``tuser`` times out as above. The engine does not
        wait for the missing window, and later frames are processed
@@ -379,7 +403,9 @@ measured at the pins.
    * - ``tuser`` on an antenna before its previous frame's 2,048 window
        samples are written
      - The previous frame is dropped, ``INCOMPLETE_COUNT`` advances and
-       its parity is freed. The new ``tuser`` opens or pairs as usual.
+       its parity is freed in the same cycle. The new ``tuser`` opens or
+       pairs as usual. A pair that opens in that cycle on the freed parity
+       takes it and is not an overrun.
    * - ``tuser`` while the core holds no valid constants
      - Ignored and not counted. That antenna's samples are ignored until
        its next accepted ``tuser``.

@@ -279,7 +279,10 @@ frame's parity, its constants and the overrun decision:
 
 * The parity is the one after that of the last accepted pair. The first
   pair after a core reset takes parity 0, and a pair dropped by an
-  overrun does not advance it.
+  overrun does not advance it. A pair that times out gives its parity
+  back, so the next pair takes it again. A pair closed by a second
+  ``tuser`` on its opening antenna does not, so the new pair takes the
+  other parity.
 * The core's active constant set (window start, threshold factor and
   pilot scale) is copied into the register set of that parity and stays
   with the frame to its last record. The pilot scale and the record
@@ -558,7 +561,10 @@ the handshake is idle and raises ``status_req`` when ``status_ack_sync``
 is 0. The ring side copies the hold register into its status registers
 when ``req_sync`` is 1 and its ``ack`` is 0, and then raises ``ack``. The
 core lowers ``status_req`` on ``ack_sync``, and the ring side lowers
-``ack`` when ``req_sync`` is 0.
+``ack`` when ``req_sync`` is 0. After a core reset the core starts no
+transfer for 63 cycles, so that a request cut short by the reset has
+cleared the ring side first. The timing seen at the ring is given in the
+Konya-DDCE Interface, section 6.
 
 
 7. Floorplan

@@ -23,7 +23,7 @@ module konya_ddce_tb;
   localparam int LATENCY_LIMIT     = 8600;
   localparam int SKEW_LIMIT        = 16;
   localparam int STALL_PERCENT     = 30;
-  localparam int LONE_TUSERS       = 60;
+  localparam int LONE_TUSERS       = 59;
 
   // The core copies a committed set about 42 cycles after ring_in_valid
   // falls at the end of the COMMIT write, so a first tuser 34 cycles after
@@ -196,17 +196,18 @@ module konya_ddce_tb;
   // Antenna drivers
   // ====================================================================
 
-  int job_frame          [2][MAX_JOBS];
-  int job_start          [2][MAX_JOBS];
-  int job_length         [2][MAX_JOBS];
-  int job_window         [2][MAX_JOBS];
-  int first_sample_cycle [2][MAX_JOBS];
-  int last_window_cycle  [2][MAX_JOBS];
-  int job_count          [2] = '{0, 0};
-  int job_next           [2] = '{0, 0};
-  int job_active         [2] = '{-1, -1};
-  int sample_index       [2] = '{0, 0};
-  int rate_phase         [2] = '{0, 0};
+  int      job_frame          [2][MAX_JOBS];
+  int      job_start          [2][MAX_JOBS];
+  int      job_length         [2][MAX_JOBS];
+  int      job_window         [2][MAX_JOBS];
+  int      first_sample_cycle [2][MAX_JOBS];
+  realtime first_sample_time  [2][MAX_JOBS];
+  int      last_window_cycle  [2][MAX_JOBS];
+  int      job_count          [2] = '{0, 0};
+  int      job_next           [2] = '{0, 0};
+  int      job_active         [2] = '{-1, -1};
+  int      sample_index       [2] = '{0, 0};
+  int      rate_phase         [2] = '{0, 0};
 
   // A new job cuts short the one still running, as an upstream restart would.
   always @(negedge core_clk) begin
@@ -237,6 +238,7 @@ module konya_ddce_tb;
 
           if (sample_index[a] == 0) begin
             first_sample_cycle[a][job] = cycle;
+            first_sample_time[a][job]  = $realtime;
           end
           if (sample_index[a] == last_window_sample(job_window[a][job])) begin
             last_window_cycle[a][job] = cycle;
@@ -264,6 +266,7 @@ module konya_ddce_tb;
     job_length[antenna][job]         = FRAME_SAMPLES;
     job_window[antenna][job]         = window_start;
     first_sample_cycle[antenna][job] = -1;
+    first_sample_time[antenna][job]  = 0.0;
     last_window_cycle[antenna][job]  = -1;
     job_count[antenna]               = job + 1;
     return job;
@@ -541,6 +544,16 @@ module konya_ddce_tb;
     ring_access(HOP_TARGET, 1'b0, register, 8'h00, value);
   endtask
 
+  // The DATA byte driven at the third falling edge is taken in at the next
+  // rising edge and returned one cycle later, so the node samples the
+  // register at the fourth rising edge after the start.
+  task automatic ring_read_sampled(input logic [6:0] register, output logic [7:0] value,
+                                   output realtime sampled);
+    @(posedge ring_clk);
+    sampled = $realtime + 4.0 * ring_period;
+    ring_read(register, value);
+  endtask
+
   task automatic ring_expect(input logic [6:0] register, input logic [7:0] expected, input string name);
     logic [7:0] value;
     ring_read(register, value);
@@ -736,11 +749,15 @@ module konya_ddce_tb;
   // Core reset after five records of frame 0, frame 2 in the first cycle
   // after it, then a second core reset with a ring reset and a commit in it
   task automatic run_core_reset();
-    int t0;
-    int t6;
-    int release_cycle;
-    int first_cycle;
-    int window;
+    int         t0;
+    int         t6;
+    int         release_cycle;
+    int         first_cycle;
+    int         window;
+    realtime    release_time;
+    realtime    status_deadline;
+    realtime    sampled;
+    logic [7:0] value;
 
     load_case("workload");
     bring_up(SET_WORKLOAD);
@@ -766,9 +783,23 @@ module konya_ddce_tb;
     schedule_pair(2, first_cycle, first_cycle, window, 1'b0);
     schedule_pair(3, first_cycle + FRAME_CYCLES, first_cycle + FRAME_CYCLES, window, 1'b1);
     wait_cycle(release_cycle);
-    core_rst_n = 1'b1;
+    core_rst_n   = 1'b1;
+    release_time = $realtime;
+
+    // Status before the first transfer after the reset
+    status_deadline = release_time + 65.0 * core_period + 2.0 * ring_period;
+    #(status_deadline - 5.0 * ring_period - $realtime);
+    ring_read_sampled(REG_FRAME_COUNT, value, sampled);
+    if (sampled > status_deadline) begin
+      fail($sformatf("FRAME_COUNT sampled %.1f ns after the core reset, later than %.1f ns",
+                     sampled - release_time, status_deadline - release_time));
+    end else if (value !== 8'd1) begin
+      fail($sformatf("FRAME_COUNT reads %02h %.1f ns after the core reset, expected 01 from before it",
+                     value, sampled - release_time));
+    end
 
     ring_poll(REG_COMMIT, COMMIT_BUSY | CORE_VALID, CORE_VALID, "core constants valid after the core reset");
+    expect_counters(0, 0, 0, 0);
     wait_records(first_cycle + 2 * FRAME_CYCLES + LATENCY_LIMIT);
     expect_counters(1, 0, 0, 0);
 
@@ -967,13 +998,17 @@ module konya_ddce_tb;
   // Antenna 1 silent for frame 0 and 17 cycles late for frame 2, 16 late for
   // frame 3, antenna 0 cut short in frame 4, then lone tusers
   task automatic run_misalign();
-    int t0;
-    int t3;
-    int t4;
-    int t5;
-    int lone;
-    int window;
-    int job;
+    int         t0;
+    int         t3;
+    int         t4;
+    int         t5;
+    int         lone;
+    int         window;
+    int         job;
+    int         first_lone;
+    int         newest;
+    realtime    sampled;
+    logic [7:0] value;
 
     load_case("workload");
     bring_up(SET_WORKLOAD);
@@ -987,14 +1022,19 @@ module konya_ddce_tb;
     schedule_pair(3, t3, t3 + SKEW_LIMIT, window, 1'b1);
 
     // Antenna 0 stops 6,000 samples into frame 4, before its window is
-    // full. A lone tuser on antenna 1 then takes the other parity, so frame
-    // 5 opens on the parity that frame 4 holds until that same tuser drops it.
+    // full. A lone tuser on antenna 1 takes the other parity and times out,
+    // which gives that parity back. A second lone tuser takes it again, and
+    // frame 5 comes 8 cycles later on both antennas, so antenna 1 closes
+    // that pair and frame 5 opens on the parity that frame 4 holds until
+    // antenna 0's tuser drops it in the same cycle.
     job = schedule_job(0, 4, t4, window);
     job_length[0][job] = 6000;
     void'(schedule_job(1, 4, t4, window));
     job = schedule_job(1, 0, t4 + FRAME_CYCLES + 2 * SKEW_LIMIT, window);
     job_length[1][job] = 1;
     t5 = t4 + FRAME_CYCLES + 4 * SKEW_LIMIT;
+    job = schedule_job(1, 0, t5 - SKEW_LIMIT / 2, window);
+    job_length[1][job] = 1;
     schedule_pair(5, t5, t5, window, 1'b1);
 
     wait_cycle(t0 + 1000);
@@ -1002,19 +1042,38 @@ module konya_ddce_tb;
 
     // Frame 2's unpaired pair gives its parity back, so the late tuser opens
     // a pair of its own on the free bank set and times out too: two
-    // misaligned tusers and no overrun. Frame 4 is dropped as incomplete,
-    // not counted as an overrun of frame 5.
+    // misaligned tusers and no overrun. The two lone tusers before frame 5
+    // count once each. Frame 4 is dropped as incomplete, not counted as an
+    // overrun of frame 5.
     wait_records(t5 + FRAME_CYCLES + LATENCY_LIMIT);
-    expect_counters(3, 0, 4, 1);
+    expect_counters(3, 0, 5, 1);
 
     // Lone tusers on an idle engine, until MISALIGN_COUNT reaches 64
-    lone = cycle + 20;
+    lone       = cycle + 20;
+    first_lone = job_count[0];
     for (int i = 0; i < LONE_TUSERS; i++) begin
       job = schedule_job(0, 0, lone + 2 * SKEW_LIMIT * i, window);
       job_length[0][job] = 1;
     end
-    wait_cycle(lone + 2 * SKEW_LIMIT * LONE_TUSERS + 2 * SKEW_LIMIT);
-    expect_counters(3, 0, 4 + LONE_TUSERS, 1);
+
+    // A count read while they run must be older than three ring_clk
+    // cycles. Each advance is taken 16 cycles after its tuser, a little
+    // before the 17th cycle in which it is due.
+    while (cycle < lone + 2 * SKEW_LIMIT * LONE_TUSERS + 2 * SKEW_LIMIT) begin
+      ring_read_sampled(REG_MISALIGN_COUNT, value, sampled);
+      newest = 5;
+      for (int j = first_lone; j < job_count[0]; j++) begin
+        if (first_sample_cycle[0][j] >= 0
+            && first_sample_time[0][j] + 16.0 * core_period < sampled - 3.0 * ring_period) begin
+          newest++;
+        end
+      end
+      if (value > 8'(newest)) begin
+        fail($sformatf("MISALIGN_COUNT reads %0d, newer than the %0d due three ring_clk cycles before",
+                       value, newest));
+      end
+    end
+    expect_counters(3, 0, 5 + LONE_TUSERS, 1);
   endtask
 
   // Antenna 1 ten cycles behind with w = 96, then sixteen behind while the
