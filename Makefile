@@ -80,6 +80,7 @@ CTS_INPUTS = \
 
 ROUTE_INPUTS = \
   flow/route_layers.tcl \
+  flow/route_eco_extract.tcl \
   flow/route_eco.tcl \
   flow/config.mk\#Routing\ and\ finishing
 
@@ -146,6 +147,8 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route
 # goes on to the GDS, whose violations sign-off then counts.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ROUTE_LIMIT) $(ORFS_ROUTE) do-5_2_route
+	rm -f $(RESULTS)/5_2_route_main.spef
+	-$(STAGE_LIMIT) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract
 	-$(ECO_LIMIT) $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 	grep -h '^Route ECO: ' $(LOGS)/5_2_route_eco.log | tail -1 | grep -q 'nothing to do\|written to\|stands' \
 	  || echo 'Route ECO did not finish: the main routing stands' | tee $(LOGS)/5_2_route_eco.status

@@ -90,9 +90,9 @@ export PRE_GLOBAL_ROUTE_TCL   = $(DDCE_ROOT)/flow/route_layers.tcl
 export DETAILED_ROUTE_END_ITERATION = 6
 export ROUTE_ECO_ROUNDS             = 2
 export ROUTE_ECO_ITERATIONS         = 5
-# The ECO repairs hold only where extracted slack is negative: its
-# detailed route on a loaded database was seen to take every net up again
-# (1.75 million violations in its first iteration on R11's database), so
-# it runs only when needed, within 30 minutes, and its result is kept only
-# when it has no more violations than the main routing.
-export ROUTE_ECO_HOLD_MARGIN        = 0
+# The ECO repairs hold where extracted slack is under 8 ps. R12 and R13
+# ended at +3.4 ps after routing, from 15 ps at global route, and the
+# macro's timing model then leaves its integration almost no hold margin.
+# Its result is kept only when it has no more violations than the main
+# routing, and it stops after 30 minutes.
+export ROUTE_ECO_HOLD_MARGIN        = 8

@@ -8,8 +8,9 @@
 # one thread for hours in a single spot. This stage then works on the
 # routed database:
 #
-# 1. It extracts the routed parasitics with the kit's extraction rules and
-#    reads them for each corner. Where hold slack at any corner is under
+# 1. It reads the routed parasitics, extracted with the kit's extraction
+#    rules in a session of its own (flow/route_eco_extract.tcl), for each
+#    corner. Where hold slack at any corner is under
 #    ROUTE_ECO_HOLD_MARGIN (ps), it repairs hold with buffers, places
 #    them, and takes the wires off every net whose pins changed or whose
 #    cells moved. In R11 the flow's hold margin of 10 ps at global route
@@ -113,10 +114,7 @@ set block [ord::get_db_block]
 # Hold on extracted parasitics
 # ----------------------------------------------------------------------
 
-proc read_extraction {path} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $path
+proc read_parasitics {path} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $path
   }
@@ -133,8 +131,11 @@ proc worst_hold {} {
   return $worst
 }
 
-set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-read_extraction $spef
+set main_spef $results/5_2_route_main.spef
+if {![file exists $main_spef]} {
+  utl::error FLW 957 "No parasitics of the main routing at $main_spef."
+}
+read_parasitics $main_spef
 set hold_before [worst_hold]
 utl::report [format "Route ECO: worst hold %.2f ps on the extracted main routing" $hold_before]
 
@@ -235,10 +236,6 @@ if {![design_is_routed]} {
   utl::error FLW 956 "The design has unrouted nets after the route ECO."
 }
 
-read_extraction $spef
-set hold_after [worst_hold]
-utl::report [format "Route ECO: worst hold %.2f ps on the extracted ECO routing" $hold_after]
-
 if {$count > $main_count} {
   utl::report "Route ECO: $main_count violations before, $count after; the main routing stands"
   exit 0
@@ -249,4 +246,14 @@ if {$rpt ne $main_rpt} {
   file copy -force $rpt $main_rpt
 }
 write_db $main_db
-utl::report "Route ECO: $main_count violations and [format %.2f $hold_before] ps of hold before, $count and [format %.2f $hold_after] ps after; written to 5_2_route.odb"
+utl::report "Route ECO: $main_count violations and [format %.2f $hold_before] ps of hold before, $count after; written to 5_2_route.odb"
+
+# The database is written before this extraction, which changes how the
+# wires are held in memory.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $results/5_2_route_eco.spef
+write_spef $eco_spef
+read_parasitics $eco_spef
+set hold_after [worst_hold]
+utl::report [format "Route ECO: worst hold %.2f ps on the extracted ECO routing, written to 5_2_route.odb" $hold_after]
