@@ -4,7 +4,7 @@
 
 # The extraction runs in a session of its own. In the session that then
 # routed, the router reported 691,755 violations a third of the way through
-# its first iteration, against 36 without the extraction (R14 record).
+# its first iteration, against 36 without the extraction (R13 record).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
