@@ -31,10 +31,12 @@ ORFS_ROUTE = $(call ORFS_ON,$(ROUTE_CORES))
 
 # A stage that runs past 45 minutes, several times its usual time, is not
 # converging and is stopped. Detailed routing took 62 minutes for its first
-# iteration alone at 74,000 cells (R08), so it gets five hours.
+# iteration alone at 74,000 cells (R08), so it gets five hours. The route
+# ECO's router works over the whole die in its first two iterations, about
+# ten minutes each on 8 threads (R13 record), so the ECO gets an hour.
 STAGE_LIMIT = timeout 45m
 ROUTE_LIMIT = timeout 300m
-ECO_LIMIT   = timeout 30m
+ECO_LIMIT   = timeout 60m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
   check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case clock-report \

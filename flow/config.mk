@@ -94,5 +94,5 @@ export ROUTE_ECO_ITERATIONS         = 5
 # ended at +3.4 ps after routing, from 15 ps at global route, and the
 # macro's timing model then leaves its integration almost no hold margin.
 # Its result is kept only when it has no more violations than the main
-# routing, and it stops after 30 minutes.
+# routing, and it stops after an hour.
 export ROUTE_ECO_HOLD_MARGIN        = 8
