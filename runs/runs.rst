@@ -27,4 +27,5 @@ R09  b54a03e       detail rt    +1.2        0            +10.0    0         8,87
 R10  d07b1ec       detail rt    +0.03       0            +10.0    0         12       10,805       frozen RTL; stopped at 300 min
 R11  60776f4       sign-off     +7.0        0            -1.5     0         268      10,805       word gates spread: routed in 19 min
 R12  60776f4       sign-off     +8.5        0            +3.4     0         0        11,064       SIGNOFF PASS (commit ff12ba5)
+R13  60776f4       sign-off     +8.5        0            +3.4     0         0        11,064       repeat of R12 (d66b118); ECO cause
 ===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================

@@ -115,18 +115,31 @@ Open:
   enter the top-four list, so its forwarding path is tested only by the
   top-level runs. A probe with such vectors passed on the design and failed
   on a copy without the forwarding.
-- Two mutants over all modules and three in control logic survive (R12,
-  as in the CI rehearsal of 5f5977c): a power-stage offset register (12) whose inverted
-  bit also feeds its own hold path, so it toggles on every gated edge and
-  is read an odd number of edges after each load, where the value is
-  right; the lost reset of a valid flag (20) that clears itself within the
-  four-cycle minimum reset pulse; two status-handshake details (104, 105)
-  that only make the status copy fresher; and an overrun decision (109)
-  that needs a second tuser on one antenna inside a pending pair, which
-  the interface leaves undefined. These were read from the RTL and the
-  mutated netlist, not proved; the sign-off command's proof of 12 did not
-  finish. Mutant 110 of earlier draws is now set aside by the command's
-  rule.
+- Two mutants of the default draw survive, both over all modules; every
+  mutant of the control draw is caught since the testbench reads the
+  status registers at stated times (104, 105) and sends a second `tuser`
+  inside a pending pair (109). The two survivors were read from the RTL,
+  not proved equivalent:
+  - 12, the offset register `base` of the refinement's power stage with
+    its output inverted. Its enable is a hold multiplexer, so the inverted
+    value toggles on every gated edge after a load. Its only reader takes
+    it exactly 8 + 2i gated edges after the load for lane i, always an
+    even number, and loads are at least 64 gated edges apart, so the value
+    read is right. Only `scan_en` at 1, which opens every clock gate, would
+    show it, and `scan_en` is held at 0 in `func`.
+  - 20, the lost reset of `out_valid` in the search's power stage. The
+    flag clears itself by the third internal reset edge, since the stage
+    before it is reset and the enable is forced high in reset, and the
+    specified minimum reset pulse of four `core_clk` cycles gives four such
+    edges. Only a shorter pulse than the Interface allows would show it.
+- The check that catches mutant 105 rests on two of about twenty status
+  reads in the `misalign` run. It is exact in simulation, but a change of
+  the testbench's ring timing can move those reads and stop it catching
+  the mutant.
+- A pair closed by a second `tuser` on its opening antenna frees its bank
+  set but does not give its parity back (Interface, section 8), so the
+  next pair takes the other parity and is dropped as an overrun if that
+  bank set is still held, although the freed one could take it.
 - The `skew` run's check of a commit landing inside a pair window relies on
   a lead of 34 cycles measured from the ports. If the crossing's latency
   changes, the run still passes on either whole set but may stop covering
