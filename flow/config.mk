@@ -90,9 +90,11 @@ export PRE_GLOBAL_ROUTE_TCL   = $(DDCE_ROOT)/flow/route_layers.tcl
 export DETAILED_ROUTE_END_ITERATION = 6
 export ROUTE_ECO_ROUNDS             = 2
 export ROUTE_ECO_ITERATIONS         = 5
-# The ECO repairs hold where extracted slack is under 8 ps. R12 and R13
-# ended at +3.4 ps after routing, from 15 ps at global route, and the
-# macro's timing model then leaves its integration almost no hold margin.
-# Its result is kept only when it has no more violations than the main
-# routing, and it stops after an hour.
-export ROUTE_ECO_HOLD_MARGIN        = 8
+# The ECO repairs hold where extracted slack is negative. In R14 a margin
+# of 8 ps took hold from +3.4 to +5.8 ps with a clean reroute, but its
+# session did not bar the flow's don't-use cells, and eight HB4xp67 delay
+# cells on scan links failed the final chain check. That is mended, and
+# the margin stays at 0 until a whole run shows the mended ECO. Its result
+# is kept only when it has no more violations than the main routing, and
+# it stops after an hour.
+export ROUTE_ECO_HOLD_MARGIN        = 0

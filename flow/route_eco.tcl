@@ -151,6 +151,9 @@ if {$hold_before < $::env(ROUTE_ECO_HOLD_MARGIN)} {
     dict set places_before [$inst getName] [$inst getLocation]
   }
 
+  # The flow's stages each bar these cells themselves, and this session
+  # must too: without it the repair took HB4xp67 delay cells (R14).
+  set_dont_use $::env(DONT_USE_CELLS)
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
   detailed_placement

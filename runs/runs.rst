@@ -28,4 +28,5 @@ R10  d07b1ec       detail rt    +0.03       0            +10.0    0         12  
 R11  60776f4       sign-off     +7.0        0            -1.5     0         268      10,805       word gates spread: routed in 19 min
 R12  60776f4       sign-off     +8.5        0            +3.4     0         0        11,064       SIGNOFF PASS (commit ff12ba5)
 R13  60776f4       sign-off     +8.5        0            +3.4     0         0        11,064       repeat of R12 (d66b118); ECO cause
+R14  60776f4       sign-off     +9.2        0            +5.8     0         0        11,065       ECO to 8 ps; chain check failed
 ===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================

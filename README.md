@@ -26,8 +26,19 @@ chains of the final netlist and its bad-input case, the four-state reset
 run, the floorplan, keep-out and scan check with the SLVT share on the
 final database, and the clock report. `signoff/pending` is empty. The
 sign-off command's DRC deck ran on 92 of the die's 459 windows (its
-default draw); the other windows were not run. Record:
-`runs/r12_signoff_pass.rst`; figures: `runs/signoff.csv`.
+default draw). Record: `runs/r12_signoff_pass.rst`; figures:
+`runs/signoff.csv`. Run R13 repeated it on a new machine with sign-off
+command 1.6d, from a clean checkout of d66b118, with the same verdict and
+the same figures (`runs/r13_signoff_repeat_route_eco_probes.rst`), and
+eight more DRC draws of 92 windows on its GDS passed.
+
+The commit landed last changes only the route ECO stage, the testbench
+and documents since R13. At the ECO's hold margin of 0 the stage leaves
+R13's routed database as it is, but this commit has not been run whole.
+Run R14 (commit 704af27, the ECO repairing hold to 8 ps) gave SIGNOFF
+PASS with +5.8 ps of hold, and failed the project's final chain check:
+the ECO had used a barred delay cell on eight scan links
+(`runs/r14_route_eco_hold_margin.rst`).
 
 **RTL freeze.** The RTL is frozen at commit 60776f4. From it on, an RTL
 change needs a reason from a report, a review or a failing test. The
@@ -52,7 +63,7 @@ estimates.
 | Latency, last window sample to last record | at most 8,600 cycles | 6,377 | R12, `bench` | ff12ba5 |
 | Stall run (30% tready low) | records identical | identical | R12, `bench` | ff12ba5 |
 | RTL coverage (lines, branches) | 90% each | 98.7%, 97.4% | R12, `coverage` | ff12ba5 |
-| Mutants caught | 85% of all, 70% in control | 28 of 30 (93.3%), 17 of 20 (85%) | R12, `mutants` | ff12ba5 |
+| Mutants caught | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20 (100%) | R14, `mutants` | 704af27 |
 | Setup slack, SS, both modes, 889 ps, extracted | not negative | +8.5 ps | R12, `slack` | ff12ba5 |
 | Hold slack, FF, both modes, extracted | not negative | +3.4 ps | R12, `slack` | ff12ba5 |
 | Clock slew, TT | at most 60 ps | 47.0 ps | R12, `clocks` | ff12ba5 |
@@ -60,7 +71,7 @@ estimates.
 | SRAM clock lead at FF (finding R8) | at least 60 ps | 81.0 to 118.4 ps (routed, extracted) | R12, `make clock-report` | ff12ba5 |
 | Global-route overflow | none | 0 (14.3% of resources) | R12 | ff12ba5 |
 | Detailed routing violations | none | 0 after six iterations, 25 minutes | R12 | ff12ba5 |
-| DRC | clean | pass (92 of 459 windows run) | R12, `drc` | ff12ba5 |
+| DRC | clean | pass on nine draws of 92 of 459 windows | R12, R13 (`--seed` 1 to 8) | ff12ba5, d66b118 |
 | LVS (metal and vias traced to cell pins; the kit has no deck) | clean | 0 shorts, 0 of 77,137 nets open | R12, `lvs` | ff12ba5 |
 | Static IR drop | at most 3% | 1.29% (VDD), 1.02% (VSS) | R12, `ir` | ff12ba5 |
 | Power, workload, TT | figure | 78.4 mW | R12, `power` | ff12ba5 |
@@ -100,14 +111,15 @@ How the last misses were closed (records in `runs/`):
 
 Open:
 
-- The DRC deck runs on a draw of 92 of the die's 459 windows; the other
-  367 windows have not been run.
-- The route ECO stage (`flow/route_eco.tcl`) has not yet changed a
-  database: in R11 and R12 the router finished clean and hold was
-  positive. Its one trial, a hold repair on a copy of R11's routed
-  database, made the router take every net up again (1.75 million
-  violations in its first iteration) and was stopped; the stage now keeps
-  a result only when it has no more violations than the main routing.
+- The DRC deck runs on a draw of 92 of the die's 459 windows. Nine draws
+  passed on the same layout (R13); how many windows they covered together
+  was not counted, so part of the die has not been checked.
+- The route ECO works on a routed database since its extraction moved to
+  a session of its own (probes in the R13 record; R14 rerouted clean and
+  took hold to +5.8 ps). R14's repair used a barred delay cell, and the
+  ECO now bars the flow's don't-use cells, which has not been run. Until
+  a whole run shows it, the ECO's hold margin is 0 and sign-off rests on
+  R13's +3.4 ps.
 
 ## Known weaknesses
 
@@ -158,10 +170,10 @@ Open:
   needed, which is taken from the setup of the SRAM inputs.
 - The scan shift simulation is two-state and zero-delay: it does not show
   shift-mode timing, and runs both clocks in phase.
-- Hold slack after extraction is +3.4 ps at the fast corner (R12): the
-  flow's estimate at global route ran 11.5 ps optimistic on one path in
-  R11, so a layout change can bring a hold miss back; the route ECO's
-  extraction then shows it before the GDS.
+- Hold slack after extraction is +3.4 ps at the fast corner (R12, R13):
+  the flow's estimate at global route ran 11.5 ps optimistic on one path
+  in R11, so a layout change can bring a hold miss back; the route ECO's
+  extraction then shows it before the GDS and repairs it.
 
 ## Layout of the repository
 
@@ -208,5 +220,5 @@ The project needs these tools on the machine:
 | `make four-state` | Icarus reset run from unknown inputs; no control output may stay unknown |
 | `make views` | abstract LEF and Liberty timing models of the final layout at both corners, with links to its netlist, SPEF and GDS, into `build/views` |
 
-`build/` holds every generated file and is never committed. A clean checkout ran `.ci/run` to the end in 16 minutes on 8
-threads with an empty home folder (commit 1dab318, alone on the machine).
+`build/` holds every generated file and is never committed. A clean checkout ran `.ci/run` to the end in 14 minutes on 8
+threads with an empty home folder (commit a70dda2).
