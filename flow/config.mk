@@ -90,11 +90,16 @@ export PRE_GLOBAL_ROUTE_TCL   = $(DDCE_ROOT)/flow/route_layers.tcl
 export DETAILED_ROUTE_END_ITERATION = 6
 export ROUTE_ECO_ROUNDS             = 2
 export ROUTE_ECO_ITERATIONS         = 5
-# The ECO repairs hold where extracted slack is negative. In R14 a margin
-# of 8 ps took hold from +3.4 to +5.8 ps with a clean reroute, but its
-# session did not bar the flow's don't-use cells, and eight HB4xp67 delay
-# cells on scan links failed the final chain check. That is mended, and
-# the margin stays at 0 until a whole run shows the mended ECO. Its result
-# is kept only when it has no more violations than the main routing, and
-# it stops after an hour.
-export ROUTE_ECO_HOLD_MARGIN        = 0
+# The ECO repairs hold on the extracted main routing up to this margin
+# (ps). The stages before it repair hold on estimated parasitics, and their
+# margins left +3.4 ps at the fast corner once extracted (R12, R13). In
+# R14 a margin of 8 ps took sign-off hold to +5.8 ps and setup from +8.5 to
+# +9.2 ps, and the nets it touched rerouted with no violation; its only
+# fault was that its session did not bar the flow's don't-use cells, and
+# eight HB4xp67 delay cells on scan links failed the final chain check.
+# The ECO now bars them (flow/route_eco.tcl), so the margin is 8 ps: it
+# leaves room for the 4 to 6 ps that a macro's hold can lose in flat
+# timing at the top ('signoff help closing', asap7 at size). The ECO's
+# result is kept only when it has no more violations than the main
+# routing, and it stops after an hour.
+export ROUTE_ECO_HOLD_MARGIN        = 8

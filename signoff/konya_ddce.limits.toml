@@ -86,3 +86,14 @@ max    = 9375
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 8600
+
+# ----------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ----------------------------------------------------------------------
+
+# 262.008 x 163.728 um (W = 1.6 H at 53% starting utilization of the
+# frozen netlist) = 42,898.05 um2; the bounds allow for the figure's rounding.
+[[goal]]
+figure = "die_area_um2"
+min    = 42897.9
+max    = 42898.2
