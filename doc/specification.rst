@@ -779,5 +779,30 @@ the Konya-DDCE Design Review.
 
 The measured frame period and latency, and every other figure of the
 implementation, are given with the run that made them in the README and
-in runs/. Figures that rest on the SRAM's single typical timing view
-carry a 10% derate and are estimates.
+in runs/.
+
+9.1 Estimates
+-------------
+
+The SRAM's views are an abstract with one typical characterization. Its
+delays, setup and hold times, pin capacitances and internal power are
+the same at every corner, it has no leakage figure, and its layout is a
+black box of pins and obstructions. The timing of the slow and fast
+corners therefore takes its typical figures with a 10% derate, and every
+figure that rests on them is an estimate. The following table lists
+them, each on its own row.
+
+=========================================  ====================================
+Figure                                     What of the SRAM's view it rests on
+=========================================  ====================================
+Setup slack of paths into and out of the   Setup time and clock-to-output delay
+SRAMs                                      at the typical corner, derated
+Hold slack of paths into the SRAMs         Hold time at the typical corner,
+                                           derated
+SRAM clock lead at the fast and slow       Clock pin capacitance at the
+corners (section 7.7)                      typical corner
+Power at the sustained workload            Internal power at the typical corner,
+                                           no leakage
+Static IR drop (section 7.6)               Each SRAM taken at 2.5 mW
+Timing models of the macro                 Arcs through the SRAMs
+=========================================  ====================================
