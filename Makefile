@@ -40,7 +40,7 @@ ECO_LIMIT   = timeout 60m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
   check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case clock-report \
-  signoff views ci FORCE
+  signoff views views-case views-commit ci FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -210,16 +210,33 @@ check-final: $(RESULTS)/6_final.odb
 clock-report: $(RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
 
-# Hand-off views: abstract LEF and Liberty timing models at both corners,
-# with links to the final netlist, SPEF and GDS.
-VIEWS_DIR = $(abspath build/views)
+# Hold of the functional mode's worst endpoints at sign-off, as each stage
+# estimated or extracted it, at one corner (fast unless HOLD_CORNER=slow).
+# Each stage is timed in a session of its own. The final view reads the
+# sign-off command's extraction where a run has left it, and else the
+# flow's.
+HOLD_CORNER       ?= fast
+HOLD_DIR          ?= build/hold_correlation
+HOLD_COUNT        ?= 20
+HOLD_SIGNOFF_SPEF ?= build/signoff/konya_ddce/parasitics/$(if $(filter slow,$(HOLD_CORNER)),SS,FF).spef
+HOLD_MAIN_SPEF    ?= $(RESULTS)/5_2_route_main.spef
+HOLD_RUN = HOLD_DIR=$(abspath $(HOLD_DIR)) HOLD_COUNT=$(HOLD_COUNT) \
+  HOLD_SIGNOFF_SPEF=$(abspath $(HOLD_SIGNOFF_SPEF)) HOLD_MAIN_SPEF=$(abspath $(HOLD_MAIN_SPEF)) \
+  $(call ORFS_ON,2) run CORNERS=$(HOLD_CORNER) RUN_SCRIPT=$(CURDIR)/scripts/hold_correlation.tcl
 
-views: $(RESULTS)/6_final.gds
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF=1 $(ORFS) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF=0 $(ORFS) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl
-	ln -sfn $(abspath $(RESULTS))/6_final.v $(VIEWS_DIR)/konya_ddce.v
-	ln -sfn $(abspath $(RESULTS))/6_final.spef $(VIEWS_DIR)/konya_ddce.spef
-	ln -sfn $(abspath $(RESULTS))/6_final.gds $(VIEWS_DIR)/konya_ddce.gds
+.PHONY: hold-correlation
+hold-correlation: $(RESULTS)/6_final.odb
+	mkdir -p $(HOLD_DIR)
+	rm -f $(HOLD_DIR)/*.tsv $(HOLD_DIR)/report.txt
+	for stage in signoff final main global tree table; do \
+	  HOLD_STAGE=$$stage $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_correlation_$$stage || exit 1; \
+	done
+
+# Edge, layer, extent and pitch of each interface's pins, the supply
+# straps that are pins, and what lies in the keep-out, on the final layout.
+.PHONY: pin-map
+pin-map: $(RESULTS)/6_final.odb
+	DB=$(FINAL_DB) $(call ORFS_ON,1) run RUN_SCRIPT=$(CURDIR)/scripts/pin_map.tcl RUN_LOG_NAME_STEM=pin_map
 
 # Shift through every chain of the final netlist.
 scan-shift: $(RESULTS)/6_final.odb
@@ -243,6 +260,70 @@ cells: $(RESULTS)/1_synth.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/unit_cells.tcl
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The views are built from the final layout as the sign-off command exports
+# it, with the parasitics that it extracts, so that the names of the
+# database and the SPEF agree. Nothing here is a prerequisite, so the
+# views never start the flow again: a missing input stops the target
+# instead. VIEWS_RUN is the run whose LEF and timing models are committed
+# in views/. Their headers name it, so that a rebuild gives the same text.
+# The sessions are mostly single-threaded and get two threads.
+VIEWS_DIR    ?= $(abspath build/views)
+SIGNOFF_DIR  ?= build/signoff/konya_ddce
+VIEWS_RUN    ?= R15
+SIGNOFF_DB    = $(abspath $(SIGNOFF_DIR))/layout/final.odb
+SIGNOFF_SPEF  = $(abspath $(SIGNOFF_DIR))/parasitics
+VIEWS_INPUTS  = $(RESULTS)/6_final.gds $(SIGNOFF_DB) $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
+
+ORFS_VIEWS  = $(call ORFS_ON,2) run VIEWS_DIR=$(VIEWS_DIR) VIEWS_RUN='$(VIEWS_RUN)' VIEWS_DB=$(SIGNOFF_DB)
+CHECK_VIEWS = $(call ORFS_ON,2) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl
+
+# A timing model for each corner, each in a session of its own; the slow
+# one writes the LEF and the netlists too. Then the plain SDC of each mode.
+# The SPEF is copied, because every sign-off run empties its folder.
+views:
+	@for file in $(VIEWS_INPUTS); do \
+	  test -s $$file || { echo "views: $$file is missing; the views need the final layout and the sign-off parasitics"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	$(ORFS_VIEWS) VIEWS_LEF=1 VIEWS_SPEF=$(SIGNOFF_SPEF)/SS.spef CORNERS=slow \
+	  RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=views_slow
+	$(ORFS_VIEWS) VIEWS_LEF=0 VIEWS_SPEF=$(SIGNOFF_SPEF)/FF.spef CORNERS=fast \
+	  RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=views_fast
+	for mode in func shift; do \
+	  $(ORFS_VIEWS) VIEWS_MODE=$$mode VIEWS_SPEF_SLOW=$(SIGNOFF_SPEF)/SS.spef VIEWS_SPEF_FAST=$(SIGNOFF_SPEF)/FF.spef \
+	    CORNERS='slow fast' RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
+	done
+	for spef in $(SIGNOFF_SPEF)/*.spef; do \
+	  cp $$spef $(VIEWS_DIR)/konya_ddce_$$(basename $$spef) || exit 1; \
+	done
+	ln -sfn $(abspath $(RESULTS))/6_final.gds $(VIEWS_DIR)/konya_ddce.gds
+	$(CHECK_VIEWS) VIEWS_DIR=$(VIEWS_DIR) RUN_LOG_NAME_STEM=check_views
+
+# The check must fail on a LEF without the m_axis_tlast pin.
+VIEWS_CASE = $(VIEWS_DIR)_case
+
+views-case:
+	test -s $(VIEWS_DIR)/konya_ddce.lef
+	rm -rf $(VIEWS_CASE)
+	mkdir -p $(VIEWS_CASE)
+	for file in $(VIEWS_DIR)/*; do ln -s $$file $(VIEWS_CASE)/ || exit 1; done
+	rm $(VIEWS_CASE)/konya_ddce.lef
+	awk '/^  PIN m_axis_tlast$$/, /^  END m_axis_tlast$$/ { next } { print }' \
+	  $(VIEWS_DIR)/konya_ddce.lef > $(VIEWS_CASE)/konya_ddce.lef
+	! $(CHECK_VIEWS) VIEWS_DIR=$(VIEWS_CASE) RUN_LOG_NAME_STEM=check_views_case > $(WORK)/check_views_case.log 2>&1
+	grep -qF 'FAIL pin m_axis_tlast (output) of the netlist is not in konya_ddce.lef' $(WORK)/check_views_case.log
+
+# The LEF and the timing models are committed in views/, and sign-off
+# compares them with the ones just built.
+views-commit:
+	mkdir -p views
+	cp $(VIEWS_DIR)/konya_ddce.lef $(VIEWS_DIR)/konya_ddce_slow.lib $(VIEWS_DIR)/konya_ddce_fast.lib views/
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
@@ -263,10 +344,16 @@ ci:
 # Every check of the sign-off command on the final layout, then the
 # project's own scripts. Each runs whatever the others gave, and the target
 # fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The views come first, from the parasitics of a run of the extraction
+# alone, so that the whole run finds them to compare with views/.
 SIGNOFF_ARGS ?=
+VIEWS_SIGNOFF = build/signoff_views
 
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(VIEWS_SIGNOFF) -j $(NUM_CORES) || status=1; \
+	$(MAKE) views SIGNOFF_DIR=$(VIEWS_SIGNOFF) || status=1; \
+	$(MAKE) views-case || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	scripts/signoff_figures.py build/signoff/konya_ddce/report.json || status=1; \
 	$(MAKE) scan-shift || status=1; \

@@ -81,7 +81,8 @@ at 40% of the 4-ns period.
      - in
      - 1
      - ``ring_clk``
-     - 40% of the period, active low, asynchronous at the pin
+     - input 4.5 ns, as the ring's data, active low, asynchronous at the
+       pin
    * - ``ring_in_data``
      - in
      - 8

@@ -217,6 +217,8 @@ if {[dict size $srams] != 8} {
 # Pins
 # ----------------------------------------------------------------------
 
+source $::env(DDCE_ROOT)/scripts/pin_edges.tcl
+
 set band_top [um $block [[[dict get $srams 0] getBBox] yMin]]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -232,18 +234,11 @@ foreach bterm [$block getBTerms] {
   set layer [$box getTechLayer]
   set x     [expr {([um $block [$box xMin]] + [um $block [$box xMax]]) / 2}]
   set y     [expr {([um $block [$box yMin]] + [um $block [$box yMax]]) / 2}]
-  set side  [expr {$x < 1 ? "west" : $x > $width - 1 ? "east" : $y < 1 ? "south" : $y > $height - 1 ? "north" : "inside"}]
+  set side  [pin_side $x $y $width $height]
   if {[$layer getRoutingLevel] > 7} {
     fail "port $name is on [$layer getName]"
   }
-  switch -glob $name {
-    s0_axis_* - s1_axis_* { set wanted west }
-    core_*                { set wanted west }
-    m_axis_*              { set wanted east }
-    ring_*                { set wanted north }
-    scan_*                { set wanted south }
-    default               { set wanted "" }
-  }
+  set wanted [pin_edge $name]
   if {$side ne $wanted} {
     fail "port $name is on the $side edge, not the $wanted edge"
     continue
