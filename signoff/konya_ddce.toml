@@ -66,3 +66,20 @@ reason = "the committed set is held from the offer until its acknowledge, and th
 scheme = "qualified"
 from   = ["u_const_cdc.status_hold"]
 reason = "the status words are held while status_req is high, and the ring side loads them only on the synchronized request"
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# 'make views' builds them and 'make views-commit' copies them to views/.
+[[rebuilt]]
+committed = "views/konya_ddce.lef"
+built     = "build/views/konya_ddce.lef"
+
+[[rebuilt]]
+committed = "views/konya_ddce_slow.lib"
+built     = "build/views/konya_ddce_slow.lib"
+
+[[rebuilt]]
+committed = "views/konya_ddce_fast.lib"
+built     = "build/views/konya_ddce_fast.lib"
