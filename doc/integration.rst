@@ -7,160 +7,511 @@ Konya-DDCE Integration Notes
 ==============================
 
 Konya-DDCE is one flat ASAP7 hard macro, ``konya_ddce``, with eight
-``fakeram_256x128`` SRAMs inside. The SoC carries one instance. Its
-outline is a rectangle 1.6 times as wide as it is tall, fixed at RTL
-freeze, and is not frozen yet. Ports, streams and registers are specified
-in the Konya-DDCE Interface and the floorplan in the Konya-DDCE
-Specification, section 7.
+``fakeram_256x128`` SRAMs inside. The SoC carries one instance. It takes
+two antenna sample streams from the decimator on ``core_clk`` (889 ps),
+sends path records to the detector on ``core_clk``, and is configured
+over a daisy-chained ring on ``ring_clk`` (10 ns). Ports, streams and
+registers are specified in the Konya-DDCE Interface, and the floorplan
+and clocking in the Konya-DDCE Specification, sections 6 and 7.
+
+The figures below come from run R15, a whole sign-off run of commit
+5c7fa20 from a clean checkout that ended with SIGNOFF PASS and every
+project script passing (run record of R15). Each figure names the run
+that made it. Figures that rest on the SRAM's
+typical-only view are estimates and are listed again in section 8.
 
 
-1. Clocks and resets
-====================
-
-The macro needs the two clocks given in the following table. They are
-asynchronous to each other, and the macro contains the synchronizers
-for each crossing between them.
-
-==============  ==========  =========  =======================================
-Clock           ``func``    ``shift``  Source
-==============  ==========  =========  =======================================
-``core_clk``    1.125 GHz   250 MHz    SoC core clock, pin on the west edge
-``ring_clk``    100 MHz     250 MHz    Configuration ring clock, north edge
-==============  ==========  =========  =======================================
-
-``core_rst_n`` and ``ring_rst_n`` are active low and may be driven
-asynchronously. Each is synchronized inside the macro on the clock of
-its domain, which must be running while the pin is low. Each pin must be
-held low for at least four cycles of its clock. The two resets can be asserted and
-released in any order, and either can be used alone.
-
-The receiver of the record stream must be reset together with the core.
-A core reset ends a record packet without ``tlast``, and the first record
-after it starts a complete frame.
-
-
-2. Neighbours and port timing
+1. Outline, keep-out and pins
 =============================
 
-The decimator abuts the west edge and drives both sample streams. Its
-launch and the wire to the pin must fit in the 355-ps input budget of
-the 889-ps cycle. The sample streams have no ``tready``, and the
-decimator must keep the two antennas' frame starts within 16 cycles of
-each other.
+1.1 Outline and keep-out
+------------------------
 
-The detector that takes the path records sits across the die. The record
-outputs and ``m_axis_tready`` are budgeted at 440 ps each way. The
-top-level route between the east pins and the detector, with its
-repeaters and the detector's flop, must fit in that time.
+The outline is a rectangle with ``W = 1.6 H``, fixed at the RTL freeze
+(commit 60776f4). The middle third of the south edge, 20% of the height
+deep, is a keep-out for the ADC sampling-clock PLL, which the SoC places
+there. The following table gives the outline and the keep-out as the
+final database of run R15 holds them (``make pin-map``), in um from the
+south-west corner of the outline.
 
-The ring pins are budgeted at 4.5 ns in and out of the 10-ns cycle. Scan
-and reset pins are budgeted at 40% of their clock's period.
+==========================  =========================================  ====
+Item                        Value                                      Run
+==========================  =========================================  ====
+Outline                     262.008 x 163.728 um (42,898 um²)          R15
+Keep-out                    x 87.318 to 174.690, y 0 to 32.940         R15
+Routing obstructed in it    M1 to M7                                   R15
+Cells in the keep-out       0                                          R15
+Shapes crossing it          2 M8 and 4 M9 straps of each supply net    R15
+==========================  =========================================  ====
+
+The macro has no cells and no routing on M1 to M7 in the keep-out. Only
+its M8 and M9 power straps cross it, so the PLL must route below M8 there and
+leave through the south edge. The macro's signals route on M1 to M7.
+
+The abstract LEF obstructs the whole outline on M8 and M9, and the
+outline less the keep-out on M1 to M7 and the threshold-voltage layers,
+so the SoC's tools see the keep-out open below M8 for the PLL.
+
+1.2 Pin map
+-----------
+
+Signal pins are placed by side to suit the neighbours. Each pin is
+0.024 um wide along the edge and 0.192 um deep, on M4 on the west and
+east edges and on M5 on the north and south edges, centred on a track.
+Within a group the pins lie in name order, bus bits in ascending index,
+from the south end of the west and east edges and from the west end of
+the north and south edges. The following table gives the pin centres of
+each group as ``make pin-map`` read them from the final database of run
+R15. The pitch varies by one track, because each pin is moved to its
+nearest track.
+
+===============================  ====  =====  =====  ==========  ==========  ==============  ====
+Group                            Pins  Edge   Layer  First (um)  Last (um)   Pitch (um)      Run
+===============================  ====  =====  =====  ==========  ==========  ==============  ====
+``s0_axis_*``                    34    West   M4     3.996       35.532      0.912 to 0.960  R15
+``core_clk``, ``core_rst_n``     2     West   M4     39.036      40.044      1.008           R15
+``s1_axis_*``                    34    West   M4     43.548      75.036      0.912 to 0.960  R15
+``m_axis_*``                     67    East   M4     3.996       75.036      1.056 to 1.104  R15
+``ring_*``                       20    North  M5     129.756     135.756     0.288 to 0.336  R15
+``scan_*``                       17    South  M5     3.996       83.340      4.944 to 4.992  R15
+===============================  ====  =====  =====  ==========  ==========  ==============  ====
+
+The west and east pins stay below the SRAM wall along the north edge.
+The ring pins lie in the 10-um gap between the two SRAM groups and are
+ordered ``ring_clk``,
+``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_out_data[7:0]``,
+``ring_out_valid`` and ``ring_rst_n``. The scan pins lie west of the
+keep-out and are ordered ``scan_en``, ``scan_in[7:0]`` and
+``scan_out[7:0]``.
+
+The neighbours are placed as follows:
+
+* The decimator abuts the west edge and drives both sample streams.
+* The detector that takes the path records sits across the die, and the
+  SoC routes the east pins to it.
+* The ring wiring reaches the north edge through the gap in the SRAM
+  wall.
+* The test wiring reaches the south edge west of the keep-out.
 
 
-3. Configuration ring
+2. Power
+========
+
+2.1 Supply straps
+-----------------
+
+The power grid is the same in every run. The following table gives its
+layers. Widths, spacings and
+pitches are in um, the spacing is between the VDD and the VSS strap of
+one pair, and the pitch is from one pair to the next.
+
+=====  ==========  =====  =======  =====  ===================================
+Layer  Direction   Width  Spacing  Pitch  Role
+=====  ==========  =====  =======  =====  ===================================
+M1     horizontal  0.018           0.54   Rails along the cell rows
+M2     horizontal  0.018           0.54   Rails over the M1 rails
+M5     vertical    0.120  0.072    5.4    Straps, also feeding the SRAMs'
+                                          M4 supply pins
+M6     horizontal  0.288  0.096    5.4    Straps
+M7     vertical    0.544  0.500    10.8   Straps, from M6 up to M8
+M8     horizontal  1.600  1.000    21.6   Straps, crossing the keep-out
+M9     vertical    1.600  1.000    21.6   Supply pins, crossing the keep-out
+=====  ==========  =====  =======  =====  ===================================
+
+Each layer is joined by vias to the next strap layer that it crosses,
+and no via stack skips a strap layer.
+
+2.2 Connection to the SoC grid
+------------------------------
+
+The supply pins are the M9 straps, and the SoC grid connects to them on
+M9. The following table gives the pin straps as ``make pin-map`` read
+them from the final database of run R15. Offsets are strap centres from
+the west edge of the outline.
+
+=====  ======  =====  =================  ==========  ==========  ==========  ====
+Net    Straps  Layer  Width x length     First (um)  Last (um)   Pitch (um)  Run
+=====  ======  =====  =================  ==========  ==========  ==========  ====
+VSS    12      M9     1.600 x 162.558    5.940       243.540     21.600      R15
+VDD    12      M9     1.600 x 162.558    8.540       246.140     21.600      R15
+=====  ======  =====  =================  ==========  ==========  ==========  ====
+
+The straps run from y = 0.531 um to y = 163.089 um. The SoC's M9 straps
+over the macro must lie on these pins, and every one of the 24 straps
+must be connected, because the macro's IR drop below was computed with
+each strap held at the supply along its whole length. Any other M8 or M9
+wire of the SoC must stay off the outline.
+
+2.3 Static IR drop
+------------------
+
+The limit is 3% of the 0.63-V supply per rail (18.9 mV), with each SRAM
+taken at 2.5 mW. Because the drops of the macro and of the SoC grid add,
+the SoC's grid may drop only what the macro leaves, counted from its
+supply to the macro's M9 pins. The following table gives the macro's
+worst drop from the ``ir`` check of run R15 (static, with ideal supplies
+on the 12 M9 pin straps of each net) and the share left to the SoC. Both
+figures are estimates (section 8).
+
+=====  =====================  ==========================  =====================  ====
+Rail   Macro's worst drop     At                          Left to the SoC grid   Run
+=====  =====================  ==========================  =====================  ====
+VDD    1.285% (9.0 mV)        (108.648, 116.370) um       1.715% (10.8 mV)       R15
+VSS    1.023% (7.2 mV)        (8.532, 58.860) um          1.977% (12.5 mV)       R15
+=====  =====================  ==========================  =====================  ====
+
+Where one figure must serve both rails, the SoC grid must hold its drop
+to the macro within 1.715% (10.8 mV), the share of the worse rail (R15).
+
+
+3. Clocks, port timing and resets
+=================================
+
+3.1 Clocks
+----------
+
+The macro needs the two clocks given in the following table. They are
+asynchronous to each other, and the macro contains the synchronizers for
+every crossing between them. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps in both modes.
+
+==============  ===========  ===========  ============================
+Clock           ``func``     ``shift``    Source
+==============  ===========  ===========  ============================
+``core_clk``    889 ps       4 ns         SoC core clock, west edge
+``ring_clk``    10 ns        4 ns         Ring clock, north edge
+==============  ===========  ===========  ============================
+
+3.2 Clock insertion delay
+-------------------------
+
+The clock trees of the macro are built from its clock pins. The
+following table gives the insertion delay from each clock pin to the
+registers and to the SRAM clock pins, as ``make clock-report`` gave it on
+the final database of run R15 with extracted parasitics (``core_clk``),
+and as the ``clocks`` check of the sign-off command gave it
+(``ring_clk``). Each arrival is midway between the early and the late
+path with 5% OCV. The SRAM arrivals are the register mean less the SRAM
+lead that the report gives.
+
+===========================================  ======  =======================  =======================  ====
+Sinks                                        Count   Slow corner (ps)         Fast corner (ps)         Run
+===========================================  ======  =======================  =======================  ====
+``core_clk``, all registers, mean            11,412  457.6                    285.8                    R15
+``core_clk``, registers behind clock gates   10,331  412.3 to 505.7           256.9 to 318.8           R15
+``core_clk``, free registers                 1,081   416.5 to 461.2           265.8 to 301.8           R15
+``core_clk``, SRAM clock pins                8       267.2 to 317.4           167.9 to 201.5           R15
+SRAM lead on the register mean               8       140.2 to 190.4           84.3 to 117.9            R15
+``ring_clk``, all registers, mean                    174.8                    100.1                    R15
+===========================================  ======  =======================  =======================  ====
+
+At the typical corner the register means are 347.4 ps on ``core_clk``
+and 127.1 ps on ``ring_clk`` (R15). The port registers lie within
+35.9 ps of the ``core_clk`` mean and 8.5 ps of the ``ring_clk`` mean at
+the slow corner (R15). The SoC clock tree should reach the macro's clock
+pin earlier than the SoC flops that talk to the macro by about the
+register mean, so that the flops at both ends of each port path see the
+edge together. The Liberty models of the macro count from the clock pins
+and hold these delays in their arcs.
+
+3.3 Port timing
+---------------
+
+Each port budget is the part of the clock period left outside the
+macro. It counts from the clock edge at the macro's registers, taken at
+the register whose clock arrival is nearest the mean at both corners,
+not from the edge at the clock pin. At the slow corner, for example, a
+sample must reach its pin at most about 457.6 + 355 = 813 ps after the
+``core_clk`` edge at the pin (R15). The budgets are given in the
+following table. The part inside the macro is the period less the
+budget, and it also holds the clock uncertainty.
+
+==============================  ===============================  ==========  ==============  ==============  ===========
+Interface                       Ports                            Clock       ``func`` SoC    ``func`` macro  ``shift``
+                                                                                                             SoC
+==============================  ===============================  ==========  ==============  ==============  ===========
+Sample inputs                   ``s0_axis_*``, ``s1_axis_*``     core_clk    355 ps          534 ps          1,600 ps
+Record outputs                  ``m_axis_tdata``,                core_clk    440 ps          449 ps          1,600 ps
+                                ``m_axis_tvalid``,
+                                ``m_axis_tlast``
+Record ready                    ``m_axis_tready``                core_clk    440 ps          449 ps          1,600 ps
+Ring inputs                     ``ring_in_data``,                ring_clk    4.5 ns          5.5 ns          1,600 ps
+                                ``ring_in_valid``
+Ring outputs                    ``ring_out_data``,               ring_clk    4.5 ns          5.5 ns          1,600 ps
+                                ``ring_out_valid``
+Scan, core chains               ``scan_en``, ``scan_in[6:0]``,   core_clk    356 ps          533 ps          1,600 ps
+                                ``scan_out[6:0]``
+Scan, ring chain                ``scan_in[7]``, ``scan_out[7]``  ring_clk    4.0 ns          6.0 ns          1,600 ps
+Core reset                      ``core_rst_n``                   core_clk    356 ps          533 ps          1,600 ps
+Ring reset                      ``ring_rst_n``                   ring_clk    4.5 ns          5.5 ns          1,600 ps
+==============================  ===============================  ==========  ==============  ==============  ===========
+
+Every minimum delay is 0. An input must therefore not change before the
+clock edge reaches the macro's registers, and an output can change as
+soon as the macro's clock-to-output delay after that edge, so the SoC
+meets hold at its own flops against the macro's clock arrival. The
+macro was timed with each input driven by ``BUFx2_ASAP7_75t_L`` and each
+output loaded with 10 fF, so a weaker driver or a heavier load takes time
+from the SoC's part.
+
+The two reset pins are asynchronous. Each goes to a two-flop synchronizer
+and has no hold check, and its path to the synchronizer is bounded to
+1,778 ps (two ``core_clk`` periods) for ``core_rst_n`` and 10 ns for
+``ring_rst_n`` in ``func``, and to 4 ns for both in ``shift``.
+
+The decimator's launch and its wire to the west pins must fit in the
+355-ps budget. The sample streams have no ``tready``, and the decimator
+must keep the two antennas' frame starts within 16 cycles of each other.
+The top-level route from the east pins to the detector, with its
+repeaters and the detector's setup, must fit in 440 ps, and so must the
+return path of ``m_axis_tready``.
+
+3.4 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are active low, and each acts only on
+its own clock domain. Each pin must be held low for at least four cycles
+of its clock with the clock running. The resets can be asserted and
+released in any order, and either can be used alone. The behaviour of
+each reset is given in the following table, in rising edges of the
+domain's clock after the pin changes, with the pin changed clear of an
+edge.
+
+==============  =======================  ===============================  ===================================
+Reset           Internal reset           Ports while in reset             First transfer after release
+==============  =======================  ===============================  ===================================
+``core_rst_n``  From the 2nd edge after  Samples and ``m_axis_tready``    A ``tuser`` is accepted once the
+                the pin falls to the     are ignored. ``m_axis_tvalid``   core has copied the committed
+                2nd edge after it rises  is low from the 3rd edge after   constant set, about three
+                                         the pin falls.                   ``ring_clk`` and six ``core_clk``
+                                                                          cycles after release with the
+                                                                          ring out of reset. An earlier
+                                                                          ``tuser`` is ignored.
+``ring_rst_n``  From the 2nd edge after  Ring input is ignored and not    The node ignores its input until
+                the pin falls to the     forwarded. ``ring_out_valid``    it has seen ``ring_in_valid``
+                2nd edge after it rises  is low from the 3rd edge after   low. With the ring idle, the first
+                                         the pin falls.                   byte accepted is the one sampled
+                                                                          at the 4th edge after the pin
+                                                                          rises.
+==============  =======================  ===============================  ===================================
+
+A core reset alone ends the frames in progress and clears the status
+counters and noise means. It ends a record packet without ``tlast``, so
+the receiver of the record stream must be reset together with the core.
+The first record after the reset starts a complete frame. A ring reset
+alone returns the ring registers to their defaults, while the core keeps
+its active constants. SRAM contents are not reset. The detail is in the
+Konya-DDCE Interface, sections 2 and 8.
+
+At power-up the SoC brings the macro up in the following order:
+
+1. Start ``core_clk`` and ``ring_clk``, and hold ``scan_en`` at 0.
+2. Hold ``core_rst_n`` and ``ring_rst_n`` low for at least four cycles
+   of their clocks, then release them in either order.
+3. Reset the record receiver with the core, or hold it in reset until
+   the core's reset has ended.
+4. Load the frame constants over the ring (section 4) before the first
+   frame, because until the first commit the core works with the reset
+   values of the constant registers.
+5. Start the sample streams. A frame opens at the first ``tuser`` after
+   the core holds a valid constant set.
+
+
+4. Configuration ring
 =====================
 
 The ring is a daisy chain of nodes on ``ring_clk``. The host sends
-packets into the first node's ``ring_in`` and receives them from the last
-node's ``ring_out``. The node in this macro adds two ``ring_clk`` cycles
-of latency.
+packets into the first node's ``ring_in_data`` and ``ring_in_valid`` and
+receives them from the last node's ``ring_out_data`` and
+``ring_out_valid``. The node in this macro forwards each byte two
+``ring_clk`` cycles after it arrives. Nodes are addressed by hop count,
+so the macro needs no address strap. The SoC wires the macro's ring
+output to the next node, or back to the host if it is the last.
 
-Nodes are addressed by hop count, so the macro needs no address strap.
-The host sets ``HOP`` to the number of nodes that the packet passes
-before the target, and each node on the way decrements it. The target serves the
-packet and marks it ``HOP`` = 0xFF, and a read returns its data in the
-``DATA`` byte of the returned packet. A packet that returns with another
-``HOP`` value found no target. The host must send each packet as one
-unbroken run of three bytes with at least one idle cycle between
-packets.
+A packet is exactly three bytes (``HOP``, ``ADDR``, ``DATA``), sent as one
+unbroken run of ``ring_in_valid`` with at least one idle cycle between
+packets. ``HOP`` is the number of nodes that the packet passes before
+its target, and each node on the way decrements it. The target marks the
+packet ``HOP`` = 0xFF, and a read returns the register in ``DATA``. A
+packet that returns with another ``HOP`` value found no target.
+``ADDR[7]`` is 1 for a write. A run of another length than three bytes
+writes nothing.
 
+The frame constants are changed as follows:
 
-4. Floorplan abutment
-=====================
+1. Write ``WINDOW_START`` (0x00), ``THRESHOLD`` (0x01) and
+   ``PILOT_SCALE`` (0x02). These staging writes do not affect the core.
+2. Write ``COMMIT`` (0x03).
+3. Read ``COMMIT`` until bit 0 is 0. The core then holds the new set,
+   and bit 1 shows that its constants are valid.
 
-The macro's pins are placed by side to suit its neighbours, as the
-following table gives.
-
-==========  ===============================  ==============================
-Edge        Pins                             Neighbour
-==========  ===============================  ==============================
-West        Sample streams, ``core_clk``,    Decimator, abutting
-            ``core_rst_n``
-East        Path records                     Route to the detector across
-                                             the die
-North       Configuration ring, in the gap   Ring wiring
-            between the SRAM groups
-South       Scan, in the west third          Test wiring
-==========  ===============================  ==============================
-
-The middle third of the south edge, 20% of the height deep, is a
-keep-out for the ADC sampling-clock PLL, which the SoC places there. The
-macro has no cells and no routing on M1 to M7 inside it, and only its M8
-and M9 power straps cross it. The PLL's routing must stay below M8
-within the keep-out and leave through the south edge. How the LEF
-view describes the keep-out is to be checked when the views are first
-built.
-
-The macro routes its signals on M1 to M7.
+The new set takes effect at the next frame opening after the copy, and
+the copy delays records by one cycle. The status registers (0x08 to 0x13)
+are read in the same way. The packet format, the register map and the
+concurrent cases are given in the Konya-DDCE Interface, sections 5 to 8.
 
 
-5. Power
-========
-
-The supply pins are the macro's M9 straps, which the SoC grid connects
-to. The macro's grid uses M1 and M2 rails, M5,
-M6 and M7 straps, and M8 and M9 straps; the M7 straps (0.544 um wide,
-10.8-um pitch) take some of the M7 signal tracks. The macro is signed off for a static
-IR drop of at most 3% per rail within the macro, with each SRAM taken at
-2.5 mW. Because the SoC's drop to the M9 straps adds to this, the SoC's IR
-limit must be shared out between the two levels.
-
-
-6. Test
+5. Test
 =======
 
-The macro has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``
-with ``scan_en``. Chains 0 to 6 shift on ``core_clk`` and chain 7 on
-``ring_clk``. In ``shift`` both clocks run at 4 ns with ``scan_en`` at 1.
-``scan_en`` must be 0 in functional operation.
-
-Every link of a chain inverts, so a bit shifted in appears at
+The macro uses full scan with eight chains. Chains 0 to 6 shift on
+``core_clk`` and chain 7 on ``ring_clk``, so no chain crosses a clock
+domain. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The
+first stages of the eight synchronizers are plain flops and are on no
+chain. Every link of a chain inverts, so a bit shifted in appears at
 ``scan_out`` after as many shift cycles as the chain has flops, inverted
-when that number is odd. The chains of the layout of run R08 are given in
-the following table. The first stages of the eight synchronizers are not
-scan flops.
+when that number is odd. The chains of the final netlist of run R15, as
+``make scan-shift`` traced them, are given in the following table.
 
-=====  ==========  =====  ============
-Chain  Clock       Flops  At scan_out
-=====  ==========  =====  ============
-0      core_clk    1630   as shifted
-1      core_clk    1630   as shifted
-2      core_clk    1631   inverted
-3      core_clk    1630   as shifted
-4      core_clk    1631   inverted
-5      core_clk    1630   as shifted
-6      core_clk    1631   inverted
-7      ring_clk    185    inverted
-=====  ==========  =====  ============
+=====  ============  ==============  =====  ===============  ====
+Chain  Clock         Pins            Flops  At ``scan_out``  Run
+=====  ============  ==============  =====  ===============  ====
+0      ``core_clk``  ``scan_*[0]``   1,629  inverted         R15
+1      ``core_clk``  ``scan_*[1]``   1,630  as shifted       R15
+2      ``core_clk``  ``scan_*[2]``   1,630  as shifted       R15
+3      ``core_clk``  ``scan_*[3]``   1,630  as shifted       R15
+4      ``core_clk``  ``scan_*[4]``   1,630  as shifted       R15
+5      ``core_clk``  ``scan_*[5]``   1,630  as shifted       R15
+6      ``core_clk``  ``scan_*[6]``   1,630  as shifted       R15
+7      ``ring_clk``  ``scan_*[7]``   185    inverted         R15
+=====  ============  ==============  =====  ===============  ====
+
+The 11,594 scan flops of run R15 are all on a chain. The chain lengths
+follow the layout and can change from run to run.
+
+A shift is made as follows:
+
+1. Set ``scan_en`` to 1. It is the test enable of every clock gate, so
+   the gated branches shift too.
+2. Run ``core_clk`` and ``ring_clk`` at 4 ns (250 MHz), the ``shift``
+   mode, with every scan pin within its 1.6-ns budget.
+3. Shift 1,630 cycles to load or unload every chain (R15), taking the
+   inversion of the odd chains into account.
+4. Set ``scan_en`` back to 0 for functional operation.
+
+
+6. Power consumption
+====================
+
+Power was taken at the typical corner in ``func`` on the testbench's
+sustained workload run, six frames back to back at one two-antenna frame
+per 9,375 cycles. The following table gives the ``power`` check of run
+R15 by group. Every figure is an estimate (section 8), and the activity
+comes from a simulation without cell delays, so glitch power is left out.
+
+=====================  ==========  ====
+Group                  Power (mW)  Run
+=====================  ==========  ====
+SRAMs                  45.28       R15
+Clock tree             12.08       R15
+Sequential cells       11.93       R15
+Combinational cells    9.14        R15
+Total                  78.43       R15
+=====================  ==========  ====
 
 
 7. Hand-off views
 =================
 
-The Makefile builds the views given in the following table from the
-final routed database. None has been built yet. Figures in the timing
-views that rest on the SRAM's single typical timing view are estimates.
+``make views`` builds the views given in the following table into
+``build/views`` from the final layout as the sign-off command exports it
+and from the parasitics that it extracts. The views of the table were
+built from run R15's final layout and sign-off extraction, and their
+check passed (R15 record). The abstract LEF and the two timing models
+are also committed in ``views/``, and every sign-off run compares them
+with the ones it has just built.
 
-==============  ============================================================
-View            Content
-==============  ============================================================
-GDS             Layout of the macro, SRAM abstracts included
-LEF             Outline, pins, obstructions and the keep-out
-Liberty         Timing model of the macro's ports
-Netlist         Gate-level Verilog with scan chains stitched
-SPEF            Extracted parasitics of the macro
-SDC             Constraints for the ``func`` and ``shift`` modes
-==============  ============================================================
+===============================  ================================  =============================================  ============
+View                             File                              Built from                                     Run
+===============================  ================================  =============================================  ============
+GDS                              ``konya_ddce.gds``                Final layout with fill, SRAMs as black boxes   R15
+Abstract LEF                     ``konya_ddce.lef``                Final database: outline, signal pins, M9       R15
+                                                                   supply pins and obstructions
+Liberty, slow corner             ``konya_ddce_slow.lib``           Final database, sign-off parasitics of the     R15
+                                                                   slow corner, ``func``
+Liberty, fast corner             ``konya_ddce_fast.lib``           Final database, sign-off parasitics of the     R15
+                                                                   fast corner, ``func``
+Netlist                          ``konya_ddce.v``                  Final database, every placed instance          R15
+Netlist, no physical-only cells  ``konya_ddce_sim.v``              Final database less tap, fill and decap cells  R15
+SPEF, slow corner                ``konya_ddce_SS.spef``            Extraction of the sign-off command             R15
+SPEF, fast corner                ``konya_ddce_FF.spef``            Extraction of the sign-off command             R15
+SDC, ``func``                    ``konya_ddce_func.sdc``           Functional constraints on the final layout,    R15
+                                                                   every value resolved, with the reasons for
+                                                                   the exceptions
+SDC, ``shift``                   ``konya_ddce_shift.sdc``          Shift constraints, as for ``func``             R15
+Port budgets, ``func``           ``konya_ddce_func_budgets.txt``   Port delays of the plain ``func`` SDC          R15
+Port budgets, ``shift``          ``konya_ddce_shift_budgets.txt``  Port delays of the plain ``shift`` SDC         R15
+===============================  ================================  =============================================  ============
 
+The Liberty models count from the clock pins, hold the macro's clock
+insertion delay in their arcs, and carry no driver, load or port budget,
+which the SoC applies itself. Their arcs through the SRAMs are estimates.
 The Konya-DDCE Specification, the Konya-DDCE Interface and the Python
 reference model are handed over with the views.
+
+
+8. Estimates
+============
+
+The SRAM's view has one typical characterization, so its delays, setup
+and hold times, pin capacitances and internal power are the same at every
+corner, it has no leakage figure, and its layout is a black box of pins
+and obstructions (Konya-DDCE Specification, section 9.1). The slow and
+fast corners take its typical figures with a 10% derate. The following
+table lists every figure of these notes that rests on that view.
+
+=========================================  ======================================  ==================================  ============
+Figure                                     Value                                   Source                              Run
+=========================================  ======================================  ==================================  ============
+Setup slack, paths into the SRAMs          +38.7 ps (slow corner)                  ``make clock-report``               R15
+Setup slack, paths out of the SRAMs        +398.7 ps (slow corner)                 ``make clock-report``               R15
+Hold slack, paths into the SRAMs           +57.2 ps (fast corner)                  ``make clock-report``               R15
+Hold slack, paths out of the SRAMs         +91.1 ps (fast corner)                  ``make clock-report``               R15
+SRAM clock lead on the register mean       140.2 to 190.4 ps (slow),               ``make clock-report``               R15
+                                           84.3 to 117.9 ps (fast)
+Power at the sustained workload            78.43 mW, of which 45.28 mW SRAMs       ``power`` check                     R15
+Static IR drop                             1.285% (VDD), 1.023% (VSS)              ``ir`` check                        R15
+Liberty arcs through the SRAMs             ``konya_ddce_slow.lib``,                ``make views``                      R15
+                                           ``konya_ddce_fast.lib``
+=========================================  ======================================  ==================================  ============
+
+
+9. What was not checked
+=======================
+
+The following table lists what the sign-off of run R15 did not check, or
+checked only in part, and why.
+
+====================================  =======================================================================
+Item                                  What was not checked, and why
+====================================  =======================================================================
+DRC coverage                          The sign-off command's deck ran on a random draw of 92 of the die's
+                                      459 windows. Six draws passed on the layout of run R15 (the
+                                      sign-off run's own and ``--seed`` 1 to 5), but the report gives
+                                      how many windows a draw judged and not which, so the union of the
+                                      windows was not counted and part of the die may never have been
+                                      judged. Markers in 17 rules that stock blocks break too (52,649 in
+                                      R15) are not judged.
+LVS                                   The kit has no LVS deck. The GDS's metal and vias were traced to
+                                      the cells' pins (R15: 0 shorts, 0 of 77,150 nets open), and no
+                                      device was extracted.
+Antennas                              The kit has no antenna rules.
+SRAMs                                 They are black boxes. DRC and LVS take them as their LEF pins, and
+                                      their timing and power rest on the typical-only view (section 8).
+Scan                                  The scan shift simulation is two-state and zero-delay and runs both
+                                      clocks in phase, so shift timing rests on the ``shift`` mode's
+                                      static timing alone. No test patterns were generated. Equivalence
+                                      was checked with ``scan_en`` at 0 only.
+Timing models                         Their supply pins VDD and VSS are written as plain input pins,
+                                      not as power pins, and their arcs through the SRAMs are estimates.
+                                      They were not read into an SoC flow.
+SoC-level timing                      No flat timing of the SoC with the macro was run. The macro was
+                                      timed alone against its port budgets, with +6.0 ps of hold at the
+                                      fast corner and +8.3 ps of setup at the slow corner (R15).
+IR drop and power                     The IR drop is static only, with ideal supplies on the M9 pins, and
+                                      no dynamic drop was computed. Power was taken at the typical corner
+                                      only.
+Clock crossings                       The check looks at structure only. The stability of the data held
+                                      by each handshake is left to the testbench, and the ``shift`` mode
+                                      was not searched.
+====================================  =======================================================================

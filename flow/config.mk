@@ -92,7 +92,8 @@ export ROUTE_ECO_ROUNDS             = 2
 export ROUTE_ECO_ITERATIONS         = 5
 # The ECO repairs hold on the extracted main routing up to this margin
 # (ps). The stages before it repair hold on estimated parasitics, and their
-# margins left +3.4 ps at the fast corner once extracted (R12, R13). In
+# margins left +3.4 ps at the slow corner and +4.2 ps at the fast one once
+# extracted (R12, R13). In
 # R14 a margin of 8 ps took sign-off hold to +5.8 ps and setup from +8.5 to
 # +9.2 ps, and the nets it touched rerouted with no violation; its only
 # fault was that its session did not bar the flow's don't-use cells, and
@@ -101,5 +102,5 @@ export ROUTE_ECO_ITERATIONS         = 5
 # leaves room for the 4 to 6 ps that a macro's hold can lose in flat
 # timing at the top ('signoff help closing', asap7 at size). The ECO's
 # result is kept only when it has no more violations than the main
-# routing, and it stops after an hour.
+# routing, and it stops after an hour. R15 ran it so: +6.0 ps at sign-off.
 export ROUTE_ECO_HOLD_MARGIN        = 8

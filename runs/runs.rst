@@ -9,9 +9,10 @@ Each run that decided something is listed below with its record. Setup
 slack is at the slow corner in the functional mode (ideal clocks before
 the tree), hold is at the fast corner once the tree is built, and the area
 is the standard-cell area. From R11 on, WNS and hold are the sign-off
-command's, on extracted parasitics, and DRC counts the deck's markers in
-judged rules (R11: M6.W.2 195, V7.M7.EN.1 73, on 92 of 459 windows); the
-router itself ended with none in both runs.
+command's, on extracted parasitics, hold being the worst over all corners
+(the slow corner in R12 and R13, the fast one in R14 and R15), and DRC
+counts the deck's markers in judged rules (R11: M6.W.2 195, V7.M7.EN.1 73,
+on 92 of 459 windows); the router itself ended with none in both runs.
 
 ===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================
 Run  RTL commit    Stage        WNS (ps)    TNS (ps)     Hold     Overflow  DRC      Area (um2)   Decision
@@ -29,4 +30,5 @@ R11  60776f4       sign-off     +7.0        0            -1.5     0         268 
 R12  60776f4       sign-off     +8.5        0            +3.4     0         0        11,064       SIGNOFF PASS (commit ff12ba5)
 R13  60776f4       sign-off     +8.5        0            +3.4     0         0        11,064       repeat of R12 (d66b118); ECO cause
 R14  60776f4       sign-off     +9.2        0            +5.8     0         0        11,065       ECO to 8 ps; chain check failed
+R15  60776f4       sign-off     +8.3        0            +6.0     0         0        11,065       SIGNOFF PASS, all scripts (5c7fa20)
 ===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================
