@@ -34,10 +34,10 @@ CI, and change no flow setting up to the GDS; no whole run of them has
 been made.
 
 **RTL freeze.** The RTL is frozen at commit 60776f4, and an RTL change
-needs a reason from a report, a review or a failing test. The outline
-that the 53% starting utilization gives for the frozen netlist, 262.008 x
-163.728 um, stands in the Konya-DDCE Specification, section 7.1, and in the locked
-limits as a goal.
+needs a reason from a report, a review or a failing test. The outline that
+the 53% starting utilization gives for the frozen netlist, 262.008 x
+163.728 um, stands in the Konya-DDCE Specification, section 7.1, and in
+the locked limits as a goal.
 
 **Open.**
 
