@@ -122,9 +122,25 @@ and sign-off gives 6.04 ps, because the worst endpoint,
 6.04 ps after the ECO without a change to its cells. The cause was not
 traced. The ECO's margin of 8 ps was chosen from R14, where it gave
 +5.8 ps with a clean reroute, and it leaves room for the few picoseconds
-that a macro's hold can lose in flat timing at the top. The slow
-corner's correlation was run on the same databases
-(``HOLD_CORNER=slow``), and its report is not excerpted here.
+that a macro's hold can lose in flat timing at the top. At the slow corner (``make hold-correlation HOLD_CORNER=slow``) the estimates
+are further off, which is why the slow corner held the worst hold
+before the ECO::
+
+    Stage                                    Worst     <0     <5    <10    <15
+    tree     after the tree, estimated       11.45      0      0      0      3
+    global   at global route, estimated      15.57      0      0      0      0
+    main     main routing, extracted          3.43      0      1     11     17
+    signoff  final, sign-off view             9.40      0      0      3      8
+
+    Stages             Paths   Count      Min   Median      Max
+    tree - signoff     same       12    11.16    15.54    22.52
+    global - signoff   same       19     7.77    12.62    18.34
+
+Both stages before routing repair at all corners, so their margins would
+have to cover up to 23 ps to leave nothing to the ECO, at the cost of
+more hold buffers on paths that extraction shows to need none. The flow
+keeps 10 and 15 ps there and lets the ECO, on extracted parasitics,
+repair the few endpoints that remain.
 
 DRC draws
 ---------
