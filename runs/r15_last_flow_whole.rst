@@ -148,7 +148,7 @@ DRC draws
 Besides the sign-off run's own draw, five draws ran on R15's GDS
 (``signoff run signoff/konya_ddce.toml --only drc --seed N --out
 build/drc_seedN -j 2``, N = 1 to 5), two and then three side by side,
-each in about 30 minutes. All passed with no marker in a judged rule.
+each in 25 to 30 minutes. All passed with no marker in a judged rule.
 Each report says that the deck ran on 92 of the die's 459 windows but
 not which, so the union of the six draws cannot be counted. This stands
 as a project row in ``signoff/pending``.

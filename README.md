@@ -125,7 +125,7 @@ The project needs these tools on the machine:
   models), Python 3, and a Python with the `klayout` module and NumPy for the
   layout picture.
 
-A clean checkout ran `.ci/run` to the end in @CIMIN@ minutes on 8 threads with an empty home folder (commit @CICOMMIT@).
+A clean checkout ran `.ci/run` to the end in 12 minutes (727 s) on 8 threads with an empty home folder (commit 06fc437).
 
 ## Documents
 
