@@ -303,7 +303,8 @@ views:
 	ln -sfn $(abspath $(RESULTS))/6_final.gds $(VIEWS_DIR)/konya_ddce.gds
 	$(CHECK_VIEWS) VIEWS_DIR=$(VIEWS_DIR) RUN_LOG_NAME_STEM=check_views
 
-# The check must fail on a LEF without the m_axis_tlast pin.
+# The check must fail on a LEF without the m_axis_tlast pin, and on a
+# slow timing model that gives VDD as a ground pin.
 VIEWS_CASE = $(VIEWS_DIR)_case
 
 views-case:
@@ -314,8 +315,12 @@ views-case:
 	rm $(VIEWS_CASE)/konya_ddce.lef
 	awk '/^  PIN m_axis_tlast$$/, /^  END m_axis_tlast$$/ { next } { print }' \
 	  $(VIEWS_DIR)/konya_ddce.lef > $(VIEWS_CASE)/konya_ddce.lef
+	rm $(VIEWS_CASE)/konya_ddce_slow.lib
+	sed 's/pg_type : primary_power;/pg_type : primary_ground;/' \
+	  $(VIEWS_DIR)/konya_ddce_slow.lib > $(VIEWS_CASE)/konya_ddce_slow.lib
 	! $(CHECK_VIEWS) VIEWS_DIR=$(VIEWS_CASE) RUN_LOG_NAME_STEM=check_views_case > $(WORK)/check_views_case.log 2>&1
 	grep -qF 'FAIL pin m_axis_tlast (output) of the netlist is not in konya_ddce.lef' $(WORK)/check_views_case.log
+	grep -qF "FAIL konya_ddce_slow.lib gives pg_pin VDD the type 'primary_ground', not primary_power" $(WORK)/check_views_case.log
 
 # The LEF and the timing models are committed in views/, and sign-off
 # compares them with the ones just built.

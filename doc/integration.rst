@@ -446,6 +446,13 @@ Port budgets, ``shift``          ``konya_ddce_shift_budgets.txt``  Port delays o
 The Liberty models count from the clock pins, hold the macro's clock
 insertion delay in their arcs, and carry no driver, load or port budget,
 which the SoC applies itself. Their arcs through the SRAMs are estimates.
+They give VDD and VSS as ``pg_pin`` groups (primary power and primary
+ground) with a voltage map at the model's nominal voltage (0.63 V slow,
+0.77 V fast); the signal pins name no related supply pin, and the
+macro has one of each. The check of ``make views`` links each model with
+the abstract LEF in a top that holds one instance of the macro, each pin
+on a port of its own, and requires timing arcs and setup and hold checks
+with no warning.
 The Konya-DDCE Specification, the Konya-DDCE Interface and the Python
 reference model are handed over with the views.
 
@@ -502,12 +509,15 @@ Scan                                  The scan shift simulation is two-state and
                                       clocks in phase, so shift timing rests on the ``shift`` mode's
                                       static timing alone. No test patterns were generated. Equivalence
                                       was checked with ``scan_en`` at 0 only.
-Timing models                         Their supply pins VDD and VSS are written as plain input pins,
-                                      not as power pins, and their arcs through the SRAMs are estimates.
-                                      They were not read into an SoC flow.
+Timing models                         Their arcs through the SRAMs are estimates. They were linked in a
+                                      top on OpenROAD alone (``make views``); no other SoC flow has
+                                      read them, and their signal pins name no related supply pin.
 SoC-level timing                      No flat timing of the SoC with the macro was run. The macro was
                                       timed alone against its port budgets, with +6.0 ps of hold at the
-                                      fast corner and +8.3 ps of setup at the slow corner (R15).
+                                      fast corner and +8.3 ps of setup at the slow corner (R15). The
+                                      sign-off command's notes on closing report hold inside a block
+                                      4 to 6 ps worse in flat timing of a top than alone; the macro's
+                                      hold margin does not cover more than that.
 IR drop and power                     The IR drop is static only, with ideal supplies on the M9 pins, and
                                       no dynamic drop was computed. Power was taken at the typical corner
                                       only.

@@ -15,9 +15,42 @@ reference model.
 1. Release 1.0
 ==============
 
-Release 1.0 has not been made. Its run, a clean-checkout ``make signoff``
-without ``--record``, the sign-off command with ``--release`` and
-``make views`` on one commit, has not been run.
+1.1 Contents
+------------
+
+Release 1.0 is one commit of this repository, tagged ``v1.0``. It holds:
+
+- the RTL of ``konya_ddce``, frozen at commit 60776f4, with its unit
+  testbenches, the top-level testbench and the Python reference model;
+- the constraints of the ``func`` and ``shift`` modes, the floorplan and
+  the flow from the RTL to the GDS (``make gds``);
+- the sign-off configuration with the locked limits, the project's own
+  checks and ``make signoff``, which builds every result from the
+  committed files;
+- the hand-off views built by ``make views`` (Konya-DDCE Integration
+  Notes, section 7), of which the abstract LEF and the slow and fast
+  timing models are committed in ``views/``; the GDS, netlists, SPEF and
+  plain SDC are built, not committed;
+- the Konya-DDCE Specification, Interface, Integration Notes and Design
+  Review, and the run records in ``runs/``.
+
+Against the views of earlier commits, the timing models give the supply
+pins VDD and VSS as ``pg_pin`` groups (primary power and primary ground)
+with a voltage map at each model's nominal voltage, in place of plain
+input pins, and ``make views`` links each model with the abstract LEF in
+a top that holds one instance of the macro.
+
+
+1.2 Release run
+---------------
+
+The release run is a clean checkout of the release commit with an empty
+environment and pinned thread counts, ``make signoff`` without
+``--record``, so that the ``record`` check compares the run with the
+committed ``runs/signoff.csv``, with the sign-off command run with
+``--release``, and ``make views`` with its check inside ``make signoff``.
+Its verdict and figures are given in its run record in ``runs/``, which
+the commit after the release commit adds.
 
 
 2. Known weaknesses
@@ -83,8 +116,6 @@ design and its flow. None of them fails a check of the sign-off.
   to its cells, and the cause was not traced (R15 record). The estimates
   before routing run up to 16 ps optimistic, so a layout change can
   bring a miss back, which the ECO's extraction then shows and repairs.
-- The timing models give the supply pins VDD and VSS as plain input
-  pins, not as power pins, and were not read into an SoC flow.
-- No whole run has yet compared the committed views in ``views/`` with
-  rebuilt ones, since ``make signoff`` builds them only from commit
-  364427d on.
+- The timing models were linked in a top on OpenROAD alone (``make
+  views``). No other SoC flow has read them, and their signal pins name
+  no related supply pin.

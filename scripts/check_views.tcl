@@ -28,6 +28,44 @@ if {[info exists ::env(VIEWS_CHECK_SDC)]} {
   exit 0
 }
 
+# The macro as an SoC flow takes it: the technology LEF, the abstract LEF
+# and one timing model, with a top that holds one instance and ties each
+# macro pin to a port of its own. Started by this script with
+# VIEWS_CHECK_TOP set to the top's Verilog and VIEWS_CHECK_LIB to the model.
+if {[info exists ::env(VIEWS_CHECK_TOP)]} {
+  read_lef $::env(TECH_LEF)
+  read_lef $views/konya_ddce.lef
+  puts "TOP BEGIN"
+  read_liberty $::env(VIEWS_CHECK_LIB)
+  read_verilog $::env(VIEWS_CHECK_TOP)
+  link_design konya_ddce_top
+  # The model's time unit is the picosecond.
+  create_clock -name core_clk -period 889   [get_ports core_clk]
+  create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+  set_clock_groups -asynchronous -group core_clk -group ring_clk
+  set_input_delay  0 -clock core_clk [all_inputs -no_clocks]
+  set_output_delay 0 -clock core_clk [all_outputs]
+  puts "TOP END"
+  # Pins of the instance with no timing arc to or from them.
+  set pins 0
+  set bare {}
+  foreach pin [get_pins u_ddce/*] {
+    incr pins
+    if {![llength [get_timing_edges -from $pin]] && ![llength [get_timing_edges -to $pin]]} {
+      lappend bare [get_full_name $pin]
+    }
+  }
+  puts "TOP PINS $pins"
+  puts "TOP BARE [llength $bare]"
+  if {[llength $bare]} {
+    puts "Pins without a timing arc: $bare"
+  }
+  # The timer's slack is in seconds.
+  puts "TOP SETUP [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]"
+  puts "TOP HOLD [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
+  exit 0
+}
+
 set failures 0
 
 proc fail {message} {
@@ -135,9 +173,11 @@ if {[dict exists $files konya_ddce.lef]} {
 # ----------------------------------------------------------------------
 
 # A Liberty file is read line by line as groups, attributes and comments.
-# The pins of the cell konya_ddce are collected, with each bus's bits.
+# The pins of the cell konya_ddce are collected, with each bus's bits,
+# and its supply pins (pg_pin) with their types, under the key "supplies".
 proc liberty_pins {name path} {
   set pins {}
+  set supplies {}
   set groups {}
   set comment 0
   set number 0
@@ -155,6 +195,8 @@ proc liberty_pins {name path} {
       lappend groups [list $kind $label]
       if {$kind eq "pin" && [lsearch -index 0 $groups cell] >= 0} {
         dict set pins $label direction ""
+      } elseif {$kind eq "pg_pin" && [lsearch -index 0 $groups cell] >= 0} {
+        dict set supplies $label ""
       }
     } elseif {$line eq "\}"} {
       if {![llength $groups]} {
@@ -166,6 +208,8 @@ proc liberty_pins {name path} {
       lassign [lindex $groups end] kind label
       if {$attribute eq "direction" && $kind in {pin bus}} {
         dict set pins $label direction [string trim $value]
+      } elseif {$attribute eq "pg_type" && $kind eq "pg_pin"} {
+        dict set supplies $label [string trim $value]
       }
     } elseif {[regexp {^\w+ *\(.*\) *;$} $line]} {
     } else {
@@ -191,10 +235,11 @@ proc liberty_pins {name path} {
     }
     dict set bits $pin [dict get $values direction]
   }
-  return $bits
+  return [dict create pins $bits supplies $supplies]
 }
 
 set liberty {}
+set liberty_supplies {}
 foreach name {konya_ddce_slow.lib konya_ddce_fast.lib} {
   if {[dict exists $files $name]} {
     set text [read_file [dict get $files $name]]
@@ -204,8 +249,16 @@ foreach name {konya_ddce_slow.lib konya_ddce_fast.lib} {
     if {[string first "estimates" $text] < 0} {
       fail "$name does not mark its SRAM arcs as estimates"
     }
-    dict set liberty $name [liberty_pins $name [dict get $files $name]]
-    puts "$name: [dict size [dict get $liberty $name]] pins"
+    set read [liberty_pins $name [dict get $files $name]]
+    dict set liberty $name [dict get $read pins]
+    dict set liberty_supplies $name [dict get $read supplies]
+    puts "$name: [dict size [dict get $liberty $name]] pins, supply pins [dict get $read supplies]"
+    # Each supply pin has a voltage map.
+    dict for {pin type} [dict get $read supplies] {
+      if {![regexp "\n *voltage_map *\\( *$pin *, *\[0-9.\]+ *\\) *;" $text]} {
+        fail "$name has no voltage_map for its supply pin $pin"
+      }
+    }
   }
 }
 
@@ -295,13 +348,22 @@ foreach name {konya_ddce_sim.v} {
     dict set compared $name [dict get $netlists $name]
   }
 }
+# The timing models give the supply pins as pg_pin groups, of the type
+# that the LEF's USE gives, and no other.
 dict for {name pins} $liberty {
-  # The timing model lists the supply pins as plain inputs.
-  foreach pin [dict keys $supply] {
-    if {![dict exists $pins $pin]} {
-      fail "$name has no pin $pin, which the LEF gives as a supply pin"
+  set supplies [dict get $liberty_supplies $name]
+  dict for {pin use} $supply {
+    set wanted [dict get {POWER primary_power GROUND primary_ground} $use]
+    if {![dict exists $supplies $pin]} {
+      fail "$name has no pg_pin $pin, which the LEF gives as a supply pin"
+    } elseif {[dict get $supplies $pin] ne $wanted} {
+      fail "$name gives pg_pin $pin the type '[dict get $supplies $pin]', not $wanted"
     }
-    dict unset pins $pin
+  }
+  dict for {pin type} $supplies {
+    if {![dict exists $supply $pin]} {
+      fail "$name has a pg_pin $pin that the LEF does not give as a supply pin"
+    }
   }
   dict set compared $name $pins
 }
@@ -413,6 +475,90 @@ foreach mode {func shift} {
     fail "$name was not read to its end on the final netlist: [lrange [split [string trim $output] \n] end-3 end]"
   } else {
     puts "$name read on konya_ddce.v, $findings warnings"
+  }
+}
+
+# ----------------------------------------------------------------------
+# The macro read as a black box in a top
+# ----------------------------------------------------------------------
+
+# A top with one konya_ddce instance, each pin on a port of the same name,
+# is linked on the abstract LEF and each timing model in turn. The model
+# must link with no warning and give timing arcs and setup and hold checks.
+if {[dict size $reference] && [dict exists $files konya_ddce.lef]} {
+  set buses {}
+  dict for {pin direction} $reference {
+    if {[regexp {^(\w+)\[(\d+)\]$} $pin -> bus bit]} {
+      set low $bit
+      set high $bit
+      if {[dict exists $buses $bus]} {
+        lassign [dict get $buses $bus] direction low high
+        set low [expr {min($low, $bit)}]
+        set high [expr {max($high, $bit)}]
+      }
+      dict set buses $bus [list [dict get $reference $pin] $low $high]
+    } else {
+      dict set buses $pin [list $direction "" ""]
+    }
+  }
+  set declarations {}
+  set connections {}
+  dict for {port values} $buses {
+    lassign $values direction low high
+    lappend declarations [expr {$low eq "" ? "  $direction $port;" : "  $direction \[$high:$low\] $port;"}]
+    lappend connections "    .$port\($port\)"
+  }
+  set top_dir ${views}_top
+  file mkdir $top_dir
+  set top $top_dir/konya_ddce_top.v
+  set handle [open $top w]
+  puts $handle "// A top holding one konya_ddce, written by scripts/check_views.tcl."
+  puts $handle "module konya_ddce_top ([join [dict keys $buses] {, }]);"
+  puts $handle [join $declarations \n]
+  puts $handle "  konya_ddce u_ddce (\n[join $connections ,\n]\n  );"
+  puts $handle "endmodule"
+  close $handle
+
+  foreach name {konya_ddce_slow.lib konya_ddce_fast.lib} {
+    if {![dict exists $files $name]} {
+      continue
+    }
+    set ::env(VIEWS_CHECK_TOP) $top
+    set ::env(VIEWS_CHECK_LIB) [dict get $files $name]
+    set status [catch {
+      exec $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit \
+        $::env(DDCE_ROOT)/scripts/check_views.tcl 2>@1
+    } output]
+    unset ::env(VIEWS_CHECK_TOP) ::env(VIEWS_CHECK_LIB)
+    set inside 0
+    set figures {}
+    foreach line [split $output \n] {
+      if {$line eq "TOP BEGIN"} {
+        set inside 1
+      } elseif {$line eq "TOP END"} {
+        set inside 0
+        dict set figures ended 1
+      } elseif {$inside && [regexp {STA-\d+|ORD-\d+|ODB-\d+|ERROR|Error|Warning} $line]} {
+        fail "$name in a top: $line"
+      } elseif {[regexp {^TOP (PINS|BARE|SETUP|HOLD) (\S+)$} $line -> figure value]} {
+        dict set figures $figure $value
+      }
+    }
+    if {$status || ![dict exists $figures ended] || [dict size $figures] != 5} {
+      fail "$name was not linked and timed in a top: [lrange [split [string trim $output] \n] end-3 end]"
+      continue
+    }
+    dict with figures {
+      if {$PINS != [dict size $reference]} {
+        fail "$name gives the instance in a top $PINS pins, not [dict size $reference]"
+      } elseif {$BARE != 0} {
+        fail "$name gives $BARE pins of the instance in a top no timing arc"
+      } elseif {![string is double -strict $SETUP] || ![string is double -strict $HOLD] || abs($SETUP) > 1e17 || abs($HOLD) > 1e17} {
+        fail "$name gives a top no setup or hold check (worst slack $SETUP, $HOLD)"
+      } else {
+        puts "$name linked in a top: $PINS pins, each with a timing arc; with zero port budgets, worst setup slack $SETUP ps, hold $HOLD ps"
+      }
+    }
   }
 }
 

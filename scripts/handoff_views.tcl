@@ -130,6 +130,38 @@ if {![regsub {\n    area : [0-9.]+ *\n} $text "\n    area : $outline_area;\n" te
   puts "FAIL no cell area in $lib"
   exit 1
 }
+
+# write_timing_model gives the supply pins as plain inputs. A hard macro's
+# model gives them as pg_pin groups of their type, with a voltage map at
+# the model's nominal voltage, so that an SoC flow takes them as supplies.
+if {![regexp {\n  nom_voltage +: ([0-9.]+);\n} $text -> nominal]} {
+  puts "FAIL no nominal voltage in $lib"
+  exit 1
+}
+set voltage_maps {}
+foreach bterm [$block getBTerms] {
+  set type [$bterm getSigType]
+  if {$type ni {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+  set volts   [expr {$type eq "POWER" ? $nominal : "0.00"}]
+  set plain "\n    pin(\"$name\") {\n      direction : input;\n      capacitance : 0.0000;\n    }\n"
+  set pg    "\n    pg_pin(\"$name\") {\n      pg_type : $pg_type;\n      voltage_name : $name;\n    }\n"
+  set at [string first $plain $text]
+  if {$at < 0 || [string first $plain $text [expr {$at + 1}]] >= 0} {
+    puts "FAIL supply pin $name is not one plain input pin in $lib"
+    exit 1
+  }
+  set text [string replace $text $at [expr {$at + [string length $plain] - 1}] $pg]
+  lappend voltage_maps "  voltage_map ($name, $volts);"
+}
+if {[llength $voltage_maps] != 2} {
+  puts "FAIL [llength $voltage_maps] supply pins in the layout, not 2"
+  exit 1
+}
+regsub {\n  nom_voltage +: [0-9.]+;\n} $text "&[join $voltage_maps \n]\n" text
 set handle [open $lib w]
 puts -nonewline $handle $text
 close $handle

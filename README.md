@@ -45,9 +45,10 @@ the locked limits as a goal.
   windows, and six draws passed on R15's GDS, but the report does not
   say which windows a draw judged, so the die's coverage cannot be
   counted (row `drc-window-coverage` in `signoff/pending`).
-- Release 1.0 has not been made, and no whole run has yet compared the
-  committed views in `views/` with rebuilt ones (Konya-DDCE Release
-  Notes, section 1).
+- Release 1.0: this commit is its candidate, and its release run (a
+  clean checkout, `make signoff` with `--release` and without `--record`)
+  had not ended when it was committed (Konya-DDCE Release Notes,
+  section 1).
 - Mutants 12 and 20 survive; both were read as equivalent under the
   Interface's rules, not proved. These and the other known weaknesses
   are listed in the Konya-DDCE Release Notes, section 2.
