@@ -40,7 +40,7 @@ ECO_LIMIT   = timeout 60m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
   check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case clock-report \
-  signoff views views-case views-commit ci FORCE
+  signoff views views-case views-commit drc-windows drc-windows-case ci FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -327,6 +327,34 @@ views-case:
 views-commit:
 	mkdir -p views
 	cp $(VIEWS_DIR)/konya_ddce.lef $(VIEWS_DIR)/konya_ddce_slow.lib $(VIEWS_DIR)/konya_ddce_fast.lib views/
+
+# ----------------------------------------------------------------------
+# DRC windows
+# ----------------------------------------------------------------------
+
+# The sign-off deck runs on a draw of the die's windows and reports how
+# many, not which. drc-windows places each clip that the draws left in
+# their folders on the die's grid and counts the union (scripts/
+# drc_windows.py); it judges no rule. DRC_RUNS lists sign-off output
+# folders, each with drc/window*.gds and report.json, of one GDS.
+# PYTHON_EXE must have the klayout module. The case must fail on a draw
+# whose clips are all one clip.
+PYTHON_EXE ?= python3
+DRC_RUNS   ?= build/signoff/konya_ddce
+DRC_CASE    = build/drc_windows_case
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS)
+
+drc-windows-case:
+	rm -rf $(DRC_CASE)
+	mkdir -p $(DRC_CASE)/drc
+	cp $(firstword $(DRC_RUNS))/report.json $(DRC_CASE)/
+	for clip in $(firstword $(DRC_RUNS))/drc/window*.gds; do \
+	  ln -s $(abspath $(firstword $(DRC_RUNS)))/drc/window0.gds $(DRC_CASE)/drc/$$(basename $$clip) || exit 1; \
+	done
+	! $(PYTHON_EXE) scripts/drc_windows.py $(DRC_CASE) > $(DRC_CASE).log 2>&1
+	grep -qF 'which another clip of $(DRC_CASE) holds' $(DRC_CASE).log
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -16,8 +16,10 @@ and clocking in the Konya-DDCE Specification, sections 6 and 7.
 
 The figures below come from run R15, a whole sign-off run of commit
 5c7fa20 from a clean checkout that ended with SIGNOFF PASS and every
-project script passing (run record of R15). Each figure names the run
-that made it. Figures that rest on the SRAM's
+project script passing (run record of R15). Run R16, the release run of
+release 1.0 (commit 180c17f, with ``--release``), built the same final
+database byte for byte and gave every figure of R15 again (run record
+of R16). Each figure names the run that made it. Figures that rest on the SRAM's
 typical-only view are estimates and are listed again in section 8.
 
 
@@ -419,7 +421,10 @@ and from the parasitics that it extracts. The views of the table were
 built from run R15's final layout and sign-off extraction, and their
 check passed (R15 record). The abstract LEF and the two timing models
 are also committed in ``views/``, and every sign-off run compares them
-with the ones it has just built.
+with the ones it has just built. The committed models were rebuilt from
+R15's layout with the supply pins as ``pg_pin`` groups, and the release
+run R16 built every view again, passed the check, and found the
+committed LEF and models equal to its own (``rebuilt``, R16 record).
 
 ===============================  ================================  =============================================  ============
 View                             File                              Built from                                     Run
@@ -492,13 +497,17 @@ checked only in part, and why.
 ====================================  =======================================================================
 Item                                  What was not checked, and why
 ====================================  =======================================================================
-DRC coverage                          The sign-off command's deck ran on a random draw of 92 of the die's
-                                      459 windows. Six draws passed on the layout of run R15 (the
-                                      sign-off run's own and ``--seed`` 1 to 5), but the report gives
-                                      how many windows a draw judged and not which, so the union of the
-                                      windows was not counted and part of the die may never have been
-                                      judged. Markers in 17 rules that stock blocks break too (52,649 in
-                                      R15) are not judged.
+DRC coverage                          The sign-off command's deck runs on a draw of 92 of the die's 459
+                                      windows of about 10 um, and its report gives how many, not which.
+                                      ``make drc-windows`` places each draw's window clips on the die.
+                                      Nine draws on the GDS of run R15 (the sign-off run's own and
+                                      ``--seed`` 1 to 8) passed, and together judged 246 of the 459
+                                      windows. The draw favours the logic band: the 213 windows never
+                                      drawn, which were not checked, are 108 that lie mostly over SRAMs,
+                                      all 27 of the keep-out, and 78 others, most along the die's edges,
+                                      west of the SRAM wall and in two bank channels (R16 record).
+                                      Markers in 17 rules that stock blocks break too (52,649 in R15)
+                                      are not judged.
 LVS                                   The kit has no LVS deck. The GDS's metal and vias were traced to
                                       the cells' pins (R15: 0 shorts, 0 of 77,150 nets open), and no
                                       device was extracted.

@@ -18,7 +18,7 @@ reference model.
 1.1 Contents
 ------------
 
-Release 1.0 is one commit of this repository, tagged ``v1.0``. It holds:
+Release 1.0 is commit 180c17f of this repository, tagged ``v1.0``. It holds:
 
 - the RTL of ``konya_ddce``, frozen at commit 60776f4, with its unit
   testbenches, the top-level testbench and the Python reference model;
@@ -40,17 +40,66 @@ with a voltage map at each model's nominal voltage, in place of plain
 input pins, and ``make views`` links each model with the abstract LEF in
 a top that holds one instance of the macro.
 
+The commit after 180c17f adds the record of the release run, the count
+of the DRC windows that the draws judged (``make drc-windows``) and the
+documents' release figures. It changes no RTL, constraint, flow setting
+or committed view.
+
 
 1.2 Release run
 ---------------
 
-The release run is a clean checkout of the release commit with an empty
-environment and pinned thread counts, ``make signoff`` without
-``--record``, so that the ``record`` check compares the run with the
-committed ``runs/signoff.csv``, with the sign-off command run with
-``--release``, and ``make views`` with its check inside ``make signoff``.
-Its verdict and figures are given in its run record in ``runs/``, which
-the commit after the release commit adds.
+Run R16 is the release run of commit 180c17f: a clean checkout with an
+empty environment, ``make signoff SKIP_REPORT_METRICS=1
+SIGNOFF_ARGS=--release`` with the thread counts that the Makefile pins
+(8 a stage, 12 for detailed routing), from 04:05 to 06:20, make's exit
+status 0 (run record of R16). Without ``--record``, the ``record`` check
+compared the run with the committed ``runs/signoff.csv`` and passed;
+``make views`` and its check passed inside ``make signoff``, and the
+``rebuilt`` check found the committed LEF and timing models equal to
+the ones just built. Its verdict line:
+
+::
+
+    SIGNOFF PASS konya_ddce: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every project script passed: scan shift through the eight chains of the
+final netlist (11,594 flops) and its broken-link case, the four-state
+reset run, the floorplan, keep-out and chain check, the SLVT share
+(6.36%) and the clock report. R16 built the final database of R15 byte
+for byte, and every figure of the sign-off report equals R15's.
+
+1.3 Figures
+-----------
+
+=========================================  =====================================
+Figure                                     Release 1.0 (R16)
+=========================================  =====================================
+Clock                                      889 ps (1.125 GHz) on ``core_clk``,
+                                           10 ns on ``ring_clk``
+Setup slack, slow corner, both modes       +8.3 ps
+Hold slack, fast, slow, typical corner     +6.0, +9.4, +9.0 ps
+Frame period, latency                      9,375 and 6,377 cycles
+Outline                                    262.008 x 163.728 um (42,898.05 um²)
+Standard-cell area                         11,064.7 um², 76,935 placed cells
+Power at the workload (estimate)           78.43 mW, 45.28 mW of it SRAMs
+Static IR drop (estimate)                  1.29% (VDD), 1.02% (VSS)
+Clock slew, port skew                      47.0 ps, 35.9 ps
+RTL coverage, mutants                      98.7% lines, 97.4% branches;
+                                           28 of 30, 20 of 20
+=========================================  =====================================
+
+1.4 Open at release
+-------------------
+
+Release 1.0 is not signed off in one respect: DRC on the whole die. The
+sign-off command's deck judges a draw of 92 of the die's 459 windows in
+each run, ``--release`` too. Nine draws on the release layout (R16's
+own and ``--seed`` 1 to 8 on R15's identical GDS) passed and together
+judged 246 windows; the other 213, 108 of them mostly over SRAMs, the 27
+of the keep-out and 78 elsewhere, were never drawn and have not been
+checked (row ``drc-window-coverage`` in ``signoff/pending``, counted by
+``make drc-windows``, R16 record).
 
 
 2. Known weaknesses

@@ -10,7 +10,7 @@ slack is at the slow corner in the functional mode (ideal clocks before
 the tree), hold is at the fast corner once the tree is built, and the area
 is the standard-cell area. From R11 on, WNS and hold are the sign-off
 command's, on extracted parasitics, hold being the worst over all corners
-(the slow corner in R12 and R13, the fast one in R14 and R15), and DRC
+(the slow corner in R12 and R13, the fast one in R14 to R16), and DRC
 counts the deck's markers in judged rules (R11: M6.W.2 195, V7.M7.EN.1 73,
 on 92 of 459 windows); the router itself ended with none in both runs.
 
@@ -31,4 +31,5 @@ R12  60776f4       sign-off     +8.5        0            +3.4     0         0   
 R13  60776f4       sign-off     +8.5        0            +3.4     0         0        11,064       repeat of R12 (d66b118); ECO cause
 R14  60776f4       sign-off     +9.2        0            +5.8     0         0        11,065       ECO to 8 ps; chain check failed
 R15  60776f4       sign-off     +8.3        0            +6.0     0         0        11,065       SIGNOFF PASS, all scripts (5c7fa20)
+R16  60776f4       sign-off     +8.3        0            +6.0     0         0        11,065       release 1.0, --release PASS (180c17f)
 ===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================

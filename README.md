@@ -11,7 +11,8 @@ configuration ring on its own 100 MHz `ring_clk`.
 
 ![Routed layout](runs/layout.png)
 
-Routed layout of run R15, drawn from its GDS by `scripts/layout_picture.py`.
+Routed layout of run R15, whose shapes the release run R16 repeats, drawn
+from its GDS by `scripts/layout_picture.py`.
 The eight SRAMs stand along the north edge as four facing pairs, each with
 its pin edge drawn lighter. Grey shading gives the density of the standard
 cells (fill, decap and tap cells left out) in the logic band and the bank
@@ -20,18 +21,22 @@ the pins by interface, and the power grid is not drawn.
 
 ## Status
 
-**Signed off.** Run R15, `make signoff` from a clean checkout of commit
-5c7fa20 with an empty environment, built the frozen RTL to GDS and ended
-with `SIGNOFF PASS konya_ddce: 28 passed` (every check of the sign-off
-command in both modes at the slow, typical and fast corners) and every
-project script passing: scan shift through all eight chains of the final
-netlist and its bad-input case, the four-state reset run, the floorplan,
-keep-out and chain check with the SLVT share on the final database, and
-the clock report. Record: `runs/r15_last_flow_whole.rst`; figures:
-`runs/signoff.csv`, written by R15. The commits after 5c7fa20 add the
-hand-off views and their check to `make signoff`, reports, documents and
-CI, and change no flow setting up to the GDS; no whole run of them has
-been made.
+**Release 1.0** is commit 180c17f (tag `v1.0`). Its release run R16,
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
+commit with an empty environment, built the frozen RTL to GDS, built and
+checked the hand-off views, and ended with `SIGNOFF PASS konya_ddce: 30
+passed` under the release bars (every check of the sign-off command in
+both modes at the slow, typical and fast corners, `rebuilt` finding the
+committed views equal to the ones just built, and `record` finding the
+figures equal to `runs/signoff.csv`), with every project script passing:
+scan shift through all eight chains of the final netlist and its
+bad-input case, the four-state reset run, the floorplan, keep-out and
+chain check with the SLVT share on the final database, and the clock
+report. R16 rebuilt R15's final database byte for byte. Records:
+`runs/r16_release.rst`, `runs/r15_last_flow_whole.rst`; release:
+Konya-DDCE Release Notes, section 1. This commit adds the release
+run's record, the DRC window count and documents, and changes no RTL,
+constraint, flow setting or committed view.
 
 **RTL freeze.** The RTL is frozen at commit 60776f4, and an RTL change
 needs a reason from a report, a review or a failing test. The outline that
@@ -39,16 +44,14 @@ the 53% starting utilization gives for the frozen netlist, 262.008 x
 163.728 um, stands in the Konya-DDCE Specification, section 7.1, and in
 the locked limits as a goal.
 
-**Open.**
+**Open.** Release 1.0 is not signed off for DRC on the whole die.
 
 - DRC: each draw of the sign-off deck judges 92 of the die's 459
-  windows, and six draws passed on R15's GDS, but the report does not
-  say which windows a draw judged, so the die's coverage cannot be
-  counted (row `drc-window-coverage` in `signoff/pending`).
-- Release 1.0: this commit is its candidate, and its release run (a
-  clean checkout, `make signoff` with `--release` and without `--record`)
-  had not ended when it was committed (Konya-DDCE Release Notes,
-  section 1).
+  windows, a `--release` run too. Nine draws on the release layout
+  passed and together judged 246 windows (`make drc-windows`, R16
+  record); the other 213, mostly over the SRAMs, in the keep-out and
+  along the die's edges, were never drawn and have not been checked
+  (row `drc-window-coverage` in `signoff/pending`).
 - Mutants 12 and 20 survive; both were read as equivalent under the
   Interface's rules, not proved. These and the other known weaknesses
   are listed in the Konya-DDCE Release Notes, section 2.
@@ -64,34 +67,34 @@ Specification, section 9.1).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, every project script passing | R15 | 5c7fa20 |
-| Frame period (sustained workload) | at most 9,375 cycles | 9,375 | R15, `bench` | 5c7fa20 |
-| Latency, last window sample to last record | at most 8,600 cycles | 6,377 | R15, `bench` | 5c7fa20 |
-| Stall run (30% tready low) | records identical | identical | R15, `bench` | 5c7fa20 |
-| RTL coverage (lines, branches) | 90% each | 98.7%, 97.4% | R15, `coverage` | 5c7fa20 |
-| Mutants caught | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20 (100%) | R15, `mutants` | 5c7fa20 |
-| Setup slack, SS, both modes, 889 ps, extracted | not negative | +8.3 ps | R15, `slack` | 5c7fa20 |
-| Hold slack, worst corner (FF), both modes, extracted | not negative | +6.0 ps (SS +9.4, TT +9.0) | R15, `slack` | 5c7fa20 |
-| Setup slack of SRAM paths, SS (*estimate*) | not negative | +38.7 ps in, +398.7 ps out | R15, `make clock-report` | 247229d |
-| Hold slack of SRAM paths, FF (*estimate*) | not negative | +57.2 ps in, +91.1 ps out | R15, `make clock-report` | 247229d |
-| SRAM clock lead at FF, finding R8 (*estimate*) | at least 60 ps | 84.3 to 117.9 ps | R15, `make clock-report` | 5c7fa20 |
-| Clock slew, TT | at most 60 ps | 47.0 ps | R15, `clocks` | 5c7fa20 |
-| Port skew, `core_clk`, SS | at most 44.45 ps | 35.9 ps | R15, `clocks` | 5c7fa20 |
-| Global-route overflow | none | 0 | R15 | 5c7fa20 |
-| Detailed routing violations | none | 0 (six iterations, then the route ECO) | R15, `routing` | 5c7fa20 |
-| DRC | clean | no marker in a judged rule on six draws of 92 of 459 windows; union not counted | R15 (default, `--seed` 1 to 5) | 5c7fa20 |
-| LVS (metal and vias traced to cell pins; the kit has no deck) | clean | 0 shorts, 0 of 77,150 nets open | R15, `lvs` | 5c7fa20 |
-| Static IR drop (*estimate*) | at most 3% | 1.29% (VDD), 1.02% (VSS) | R15, `ir` | 5c7fa20 |
-| Power, workload, TT (*estimate*) | figure | 78.4 mW (SRAMs 45.3 mW) | R15, `power` | 5c7fa20 |
-| Outline | fixed at freeze, 42,897.9 to 42,898.2 um² | 262.008 x 163.728 um (42,898.05 um²) | R15, `goals` | 5c7fa20 |
-| Starting utilization | 53% | 53.0% | R15 | 5c7fa20 |
-| `LANES` | 2 to 4, nearest 50,000 cells | 2 (62,913 cells synthesized) | R01, R15 | 5c7fa20 |
-| Scan chains | 8, by domain, none ending on a synchronizer | 7 x 1,629 to 1,630 on `core_clk`, 185 on `ring_clk` | R15, `make check-final` | 5c7fa20 |
-| Scan shift through every chain of the final netlist | no mismatch | 8 chains, 11,594 flops, none | R15, `make scan-shift` | 5c7fa20 |
-| SLVT share | at most 35% of cells | 6.36% (final) | R15, `make check-final` | 5c7fa20 |
-| No control output unknown after reset (Icarus, four-state) | none unknown | none in 1,023 core and 91 ring cycles | R15, `make four-state` | 5c7fa20 |
-| Standard-cell area | figure | 11,065 um², 11,404 of its cells hold buffers | R15 | 5c7fa20 |
-| Hand-off views | built and consistent | LEF, Liberty SS and FF, netlists, SPEF, SDC; check passed | R15, `make views` | 364427d |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, every project script passing | R16 | 180c17f |
+| Frame period (sustained workload) | at most 9,375 cycles | 9,375 | R16, `bench` | 180c17f |
+| Latency, last window sample to last record | at most 8,600 cycles | 6,377 | R16, `bench` | 180c17f |
+| Stall run (30% tready low) | records identical | identical | R16, `bench` | 180c17f |
+| RTL coverage (lines, branches) | 90% each | 98.7%, 97.4% | R16, `coverage` | 180c17f |
+| Mutants caught | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20 (100%) | R16, `mutants` | 180c17f |
+| Setup slack, SS, both modes, 889 ps, extracted | not negative | +8.3 ps | R16, `slack` | 180c17f |
+| Hold slack, worst corner (FF), both modes, extracted | not negative | +6.0 ps (SS +9.4, TT +9.0) | R16, `slack` | 180c17f |
+| Setup slack of SRAM paths, SS (*estimate*) | not negative | +38.7 ps in, +398.7 ps out | R16, `make clock-report` | 180c17f |
+| Hold slack of SRAM paths, FF (*estimate*) | not negative | +57.2 ps in, +91.1 ps out | R16, `make clock-report` | 180c17f |
+| SRAM clock lead at FF, finding R8 (*estimate*) | at least 60 ps | 84.3 to 117.9 ps | R16, `make clock-report` | 180c17f |
+| Clock slew, TT | at most 60 ps | 47.0 ps | R16, `clocks` | 180c17f |
+| Port skew, `core_clk`, SS | at most 44.45 ps | 35.9 ps | R16, `clocks` | 180c17f |
+| Global-route overflow | none | 0 | R16 | 180c17f |
+| Detailed routing violations | none | 0 (six iterations, then the route ECO) | R16, `routing` | 180c17f |
+| DRC | clean | no marker in a judged rule on nine draws of 92 of 459 windows; 246 windows judged, 213 never drawn | R16 and `--seed` 1 to 8 on R15's equal GDS, `make drc-windows` | 180c17f |
+| LVS (metal and vias traced to cell pins; the kit has no deck) | clean | 0 shorts, 0 of 77,150 nets open | R16, `lvs` | 180c17f |
+| Static IR drop (*estimate*) | at most 3% | 1.29% (VDD), 1.02% (VSS) | R16, `ir` | 180c17f |
+| Power, workload, TT (*estimate*) | figure | 78.4 mW (SRAMs 45.3 mW) | R16, `power` | 180c17f |
+| Outline | fixed at freeze, 42,897.9 to 42,898.2 um² | 262.008 x 163.728 um (42,898.05 um²) | R16, `goals` | 180c17f |
+| Starting utilization | 53% | 53.0% | R16 | 180c17f |
+| `LANES` | 2 to 4, nearest 50,000 cells | 2 (62,913 cells synthesized) | R01, R16 | 180c17f |
+| Scan chains | 8, by domain, none ending on a synchronizer | 7 x 1,629 to 1,630 on `core_clk`, 185 on `ring_clk` | R16, `make check-final` | 180c17f |
+| Scan shift through every chain of the final netlist | no mismatch | 8 chains, 11,594 flops, none | R16, `make scan-shift` | 180c17f |
+| SLVT share | at most 35% of cells | 6.36% (final) | R16, `make check-final` | 180c17f |
+| No control output unknown after reset (Icarus, four-state) | none unknown | none in 1,023 core and 91 ring cycles | R16, `make four-state` | 180c17f |
+| Standard-cell area | figure | 11,065 um², 11,404 of its cells hold buffers | R16 | 180c17f |
+| Hand-off views | built and consistent | LEF, Liberty SS and FF with `pg_pin` supplies, netlists, SPEF, SDC; check passed, each model linked in a top; committed views rebuilt equal | R16, `make views`, `rebuilt` | 180c17f |
 
 ## Commands
 
@@ -108,6 +111,7 @@ Specification, section 9.1).
 | `make clock-report` | register, gated-branch and SRAM clock arrivals of the routed design at both corners, and the worst slack of SRAM paths |
 | `make hold-correlation` | hold of the worst endpoints as each stage estimated it and as sign-off extracted it |
 | `make pin-map` | edge, layer, extent and pitch of each interface's pins, the supply pins and the keep-out |
+| `make drc-windows` | places the window clips of the sign-off DRC draws in `DRC_RUNS` on the die and counts the windows judged (`PYTHON_EXE` with the `klayout` module); `make drc-windows-case` shows it failing on a draw of copies of one clip |
 | `make views` | every hand-off view into `build/views` and the check that holds them to each other and to the specification; `make views-case` shows the check failing on a LEF without one pin |
 | `make unit`, `make four-state`, `make check-vt`, `make cells` | unit testbenches, Icarus reset run from unknown inputs, SLVT share, cells by unit |
 
@@ -136,5 +140,5 @@ A clean checkout ran `.ci/run` to the end in 12 minutes (727 s) on 8 threads wit
 | `doc/interface.rst` | Konya-DDCE Interface: ports, streams, registers, resets, ring |
 | `doc/integration.rst` | Konya-DDCE Integration Notes: outline, pins, power, clocks, port timing, ring, scan, views |
 | `doc/design_review.rst` | Konya-DDCE Design Review: findings on the plan and the runs that cover them |
-| `doc/release_notes.rst` | Konya-DDCE Release Notes: release status and known weaknesses |
+| `doc/release_notes.rst` | Konya-DDCE Release Notes: release 1.0, its run and figures, what is open, known weaknesses |
 | `runs/runs.rst` | table of implementation runs, with a record of each |
