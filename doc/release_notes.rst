@@ -95,7 +95,7 @@ RTL coverage, mutants                      98.7% lines, 97.4% branches;
 Release 1.0 is not signed off in one respect: DRC on the whole die. The
 sign-off command's deck judges a draw of 92 of the die's 459 windows in
 each run, ``--release`` too. Nine draws on the release layout (R16's
-own and ``--seed`` 1 to 8 on R15's identical GDS) passed and together
+own and ``--seed`` 1 to 8 on R15's GDS, whose shapes equal R16's) passed and together
 judged 246 windows; the other 213, 108 of them mostly over SRAMs, the 27
 of the keep-out and 78 elsewhere, were never drawn and have not been
 checked (row ``drc-window-coverage`` in ``signoff/pending``, counted by

@@ -82,7 +82,7 @@ Specification, section 9.1).
 | Port skew, `core_clk`, SS | at most 44.45 ps | 35.9 ps | R16, `clocks` | 180c17f |
 | Global-route overflow | none | 0 | R16 | 180c17f |
 | Detailed routing violations | none | 0 (six iterations, then the route ECO) | R16, `routing` | 180c17f |
-| DRC | clean | no marker in a judged rule on nine draws of 92 of 459 windows; 246 windows judged, 213 never drawn | R16 and `--seed` 1 to 8 on R15's equal GDS, `make drc-windows` | 180c17f |
+| DRC | clean | no marker in a judged rule on nine draws of 92 of 459 windows; 246 windows judged, 213 never drawn | R16 and `--seed` 1 to 8 on R15's GDS (same shapes), `make drc-windows` | 180c17f |
 | LVS (metal and vias traced to cell pins; the kit has no deck) | clean | 0 shorts, 0 of 77,150 nets open | R16, `lvs` | 180c17f |
 | Static IR drop (*estimate*) | at most 3% | 1.29% (VDD), 1.02% (VSS) | R16, `ir` | 180c17f |
 | Power, workload, TT (*estimate*) | figure | 78.4 mW (SRAMs 45.3 mW) | R16, `power` | 180c17f |
