@@ -78,6 +78,7 @@ CTS_INPUTS = \
   flow/cts_pre.tcl \
   flow/cts_post.tcl \
   flow/clock_arrival.tcl \
+  flow/scan_restitch.tcl \
   flow/config.mk\#Clock\ tree
 
 ROUTE_INPUTS = \
@@ -303,8 +304,9 @@ views:
 	ln -sfn $(abspath $(RESULTS))/6_final.gds $(VIEWS_DIR)/konya_ddce.gds
 	$(CHECK_VIEWS) VIEWS_DIR=$(VIEWS_DIR) RUN_LOG_NAME_STEM=check_views
 
-# The check must fail on a LEF without the m_axis_tlast pin, and on a
-# slow timing model that gives VDD as a ground pin.
+# The check must fail on a LEF without the m_axis_tlast pin, on a slow
+# timing model that gives VDD as a ground pin, and on a fast one whose
+# m_axis_tvalid pin has lost its related power pin.
 VIEWS_CASE = $(VIEWS_DIR)_case
 
 views-case:
@@ -318,9 +320,13 @@ views-case:
 	rm $(VIEWS_CASE)/konya_ddce_slow.lib
 	sed 's/pg_type : primary_power;/pg_type : primary_ground;/' \
 	  $(VIEWS_DIR)/konya_ddce_slow.lib > $(VIEWS_CASE)/konya_ddce_slow.lib
+	rm $(VIEWS_CASE)/konya_ddce_fast.lib
+	sed '/^    pin("m_axis_tvalid") {$$/,/^    }$$/ { /related_power_pin/d }' \
+	  $(VIEWS_DIR)/konya_ddce_fast.lib > $(VIEWS_CASE)/konya_ddce_fast.lib
 	! $(CHECK_VIEWS) VIEWS_DIR=$(VIEWS_CASE) RUN_LOG_NAME_STEM=check_views_case > $(WORK)/check_views_case.log 2>&1
 	grep -qF 'FAIL pin m_axis_tlast (output) of the netlist is not in konya_ddce.lef' $(WORK)/check_views_case.log
 	grep -qF "FAIL konya_ddce_slow.lib gives pg_pin VDD the type 'primary_ground', not primary_power" $(WORK)/check_views_case.log
+	grep -qF 'FAIL konya_ddce_fast.lib gives pin m_axis_tvalid no related_power_pin' $(WORK)/check_views_case.log
 
 # The LEF and the timing models are committed in views/, and sign-off
 # compares them with the ones just built.

@@ -66,7 +66,10 @@ export POST_DETAIL_PLACE_TCL = $(DDCE_ROOT)/flow/supply_check.tcl
 # Clock tree
 # ----------------------------------------------------------------------
 
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# The tree is built of SLVT buffers, about 15% faster than LVT at the slow
+# corner. In R16 the registers saw 457.6 ps of insertion there, over half
+# the period, and each stage carries the derate into hold.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(DDCE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(DDCE_ROOT)/flow/cts_post.tcl
 

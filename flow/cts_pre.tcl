@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# cts_pre.tcl: SRAM clock pins off the tree
+# cts_pre.tcl: SRAM clock pins off the tree, clock gates in SLVT
 # ----------------------------------------------------------------------
 
 # The tree builder puts the SRAMs on a macro tree of their own, balanced to
@@ -17,3 +17,15 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 utl::report "Clock: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Clock gates in SLVT
+# Synthesis maps the clock gates to the first Vt named (LVT). Each gate is
+# a stage of its branch, so it takes the tree's Vt.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICGx[0-9p]+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    incr swapped
+  }
+}
+utl::report "Clock: $swapped clock gates swapped to SLVT"

@@ -175,6 +175,8 @@ if {[dict exists $files konya_ddce.lef]} {
 # A Liberty file is read line by line as groups, attributes and comments.
 # The pins of the cell konya_ddce are collected, with each bus's bits,
 # and its supply pins (pg_pin) with their types, under the key "supplies".
+# Each pin's related supply pins stand under the key "related"; a bit that
+# names none takes its bus's.
 proc liberty_pins {name path} {
   set pins {}
   set supplies {}
@@ -206,8 +208,8 @@ proc liberty_pins {name path} {
       set groups [lrange $groups 0 end-1]
     } elseif {[regexp {^(\w+) *: *\"?([^\";]*)\"? *;?$} $line -> attribute value]} {
       lassign [lindex $groups end] kind label
-      if {$attribute eq "direction" && $kind in {pin bus}} {
-        dict set pins $label direction [string trim $value]
+      if {$attribute in {direction related_power_pin related_ground_pin} && $kind in {pin bus}} {
+        dict set pins $label $attribute [string trim $value]
       } elseif {$attribute eq "pg_type" && $kind eq "pg_pin"} {
         dict set supplies $label [string trim $value]
       }
@@ -227,19 +229,28 @@ proc liberty_pins {name path} {
       }
       dict set pins $pin direction [dict get $pins $bus direction]
     }
+    foreach attribute {related_power_pin related_ground_pin} {
+      if {![dict exists $values $attribute] && [regexp {^(.*)\[\d+\]$} $pin -> bus] &&
+          [dict exists $pins $bus $attribute]} {
+        dict set pins $pin $attribute [dict get $pins $bus $attribute]
+      }
+    }
   }
   set bits {}
+  set related {}
   dict for {pin values} $pins {
     if {![regexp {^(.*)\[\d+\]$} $pin] && [llength [dict filter $pins key "$pin\\\[*"]]} {
       continue
     }
     dict set bits $pin [dict get $values direction]
+    dict set related $pin [dict remove $values direction]
   }
-  return [dict create pins $bits supplies $supplies]
+  return [dict create pins $bits supplies $supplies related $related]
 }
 
 set liberty {}
 set liberty_supplies {}
+set liberty_related {}
 foreach name {konya_ddce_slow.lib konya_ddce_fast.lib} {
   if {[dict exists $files $name]} {
     set text [read_file [dict get $files $name]]
@@ -252,6 +263,7 @@ foreach name {konya_ddce_slow.lib konya_ddce_fast.lib} {
     set read [liberty_pins $name [dict get $files $name]]
     dict set liberty $name [dict get $read pins]
     dict set liberty_supplies $name [dict get $read supplies]
+    dict set liberty_related $name [dict get $read related]
     puts "$name: [dict size [dict get $liberty $name]] pins, supply pins [dict get $read supplies]"
     # Each supply pin has a voltage map.
     dict for {pin type} [dict get $read supplies] {
@@ -366,6 +378,35 @@ dict for {name pins} $liberty {
     }
   }
   dict set compared $name $pins
+}
+
+# Every signal pin of a model names the LEF's power and ground pins as its
+# related supply pins, and each name is a pg_pin of that type in the model.
+dict for {name related} $liberty_related {
+  set supplies [dict get $liberty_supplies $name]
+  foreach {attribute use wanted} {
+    related_power_pin  POWER  primary_power
+    related_ground_pin GROUND primary_ground
+  } {
+    set lef_pin [dict keys [dict filter $supply value $use]]
+    set named {}
+    dict for {pin values} $related {
+      if {![dict exists $values $attribute]} {
+        fail "$name gives pin $pin no $attribute"
+      } else {
+        dict lappend named [dict get $values $attribute] $pin
+      }
+    }
+    dict for {value pins} $named {
+      if {$value ne $lef_pin} {
+        fail "$name gives [llength $pins] pins the $attribute '$value', not the LEF's $use pin '$lef_pin'"
+      } elseif {![dict exists $supplies $value] || [dict get $supplies $value] ne $wanted} {
+        fail "$name names $value as $attribute of [llength $pins] pins, but has no $wanted pg_pin $value"
+      } else {
+        puts "$name: [llength $pins] signal pins with $attribute $value"
+      }
+    }
+  }
 }
 
 dict for {name pins} $compared {

@@ -139,12 +139,14 @@ if {![regexp {\n  nom_voltage +: ([0-9.]+);\n} $text -> nominal]} {
   exit 1
 }
 set voltage_maps {}
+set supply_names {}
 foreach bterm [$block getBTerms] {
   set type [$bterm getSigType]
   if {$type ni {POWER GROUND}} {
     continue
   }
   set name [$bterm getName]
+  dict set supply_names $type $name
   set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
   set volts   [expr {$type eq "POWER" ? $nominal : "0.00"}]
   set plain "\n    pin(\"$name\") {\n      direction : input;\n      capacitance : 0.0000;\n    }\n"
@@ -162,6 +164,60 @@ if {[llength $voltage_maps] != 2} {
   exit 1
 }
 regsub {\n  nom_voltage +: [0-9.]+;\n} $text "&[join $voltage_maps \n]\n" text
+
+# Related supply pins
+# The writer names no supply for the signal pins. Each signal pin of the
+# layout must open exactly one pin group whose first line is its
+# direction, and the two related pins go below that line, ahead of the
+# pin's timing groups.
+if {[regexp {related_(power|ground)_pin} $text]} {
+  puts "FAIL $lib already names related supply pins, which the writer did not give before"
+  exit 1
+}
+set signals {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    dict set signals [$bterm getName] 0
+  }
+}
+set power  [dict get $supply_names POWER]
+set ground [dict get $supply_names GROUND]
+set lines [split $text \n]
+set out {}
+set related 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  lappend out $line
+  if {![regexp {^\s*pin\s*\(} $line]} {
+    continue
+  }
+  set next [lindex $lines [expr {$index + 1}]]
+  if {![regexp {^ *pin\("([^"]+)"\) \{$} $line -> pin] ||
+      ![regexp {^( +)direction : (?:input|output|inout);$} $next -> indent]} {
+    puts "FAIL a pin group of $lib cannot be parsed: [string trim $line] [string trim $next]"
+    exit 1
+  }
+  if {![dict exists $signals $pin]} {
+    puts "FAIL $lib gives a pin $pin that is not a signal pin of the layout"
+    exit 1
+  } elseif {[dict get $signals $pin]} {
+    puts "FAIL $lib gives pin $pin a second pin group"
+    exit 1
+  }
+  dict set signals $pin 1
+  lappend out $next "${indent}related_power_pin : $power ;" "${indent}related_ground_pin : $ground ;"
+  incr index
+  incr related
+}
+dict for {pin found} $signals {
+  if {!$found} {
+    puts "FAIL $lib has no pin group for the signal pin $pin"
+    exit 1
+  }
+}
+set text [join $out \n]
+puts "Timing model: $related signal pins related to $power and $ground"
+
 set handle [open $lib w]
 puts -nonewline $handle $text
 close $handle
