@@ -40,7 +40,7 @@ ECO_LIMIT   = timeout 60m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
   check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case clock-report \
-  signoff views views-case views-commit drc-windows drc-windows-case ci FORCE
+  signoff views views-case views-commit drc-windows drc-windows-case drc-whole drc-whole-case ci hold-buffers clock-tree clock-estimate power-groups measures-case FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -232,6 +232,92 @@ hold-correlation: $(RESULTS)/6_final.odb
 	for stage in signoff final main global tree table; do \
 	  HOLD_STAGE=$$stage $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_correlation_$$stage || exit 1; \
 	done
+
+# ----------------------------------------------------------------------
+# Clock tree and hold measures
+# ----------------------------------------------------------------------
+
+# Figures of the clock tree, the hold buffers and the power groups of a
+# routed design, timed as the sign-off command times it. MEASURE_SIGNOFF
+# is the sign-off folder of the same database, whose extraction and
+# activity they read. The flow's results are no prerequisite, so these
+# targets never start the flow: a missing input stops them instead. Each
+# session runs on two threads.
+MEASURE_DIR     ?= build/measures
+MEASURE_SIGNOFF ?= build/signoff/konya_ddce
+MEASURE_RUN = MEASURE_SPEF=$(abspath $(MEASURE_SIGNOFF))/parasitics \
+  SIGNOFF_RESULTS=$(abspath $(MEASURE_SIGNOFF)) \
+  $(call ORFS_ON,2) run
+
+# Hold buffers by what they repair. Each mode is timed at each corner in a
+# session of its own, and a last session classifies the buffers.
+HOLD_BUFFERS_DIR = $(MEASURE_DIR)/hold_buffers
+
+hold-buffers:
+	test -s $(RESULTS)/6_final.odb
+	mkdir -p $(HOLD_BUFFERS_DIR)
+	rm -f $(HOLD_BUFFERS_DIR)/*.tsv $(HOLD_BUFFERS_DIR)/report.txt
+	for session in func_fast func_slow shift_fast shift_slow; do \
+	  MEASURE_STAGE=timing MEASURE_OUTPUT=$(abspath $(HOLD_BUFFERS_DIR)) MEASURE_MODE=$${session%_*} \
+	    $(MEASURE_RUN) CORNERS=$${session#*_} RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl \
+	    RUN_LOG_NAME_STEM=hold_buffers_$$session || exit 1; \
+	done
+	MEASURE_STAGE=table MEASURE_OUTPUT=$(abspath $(HOLD_BUFFERS_DIR)) \
+	  $(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers_table
+
+# Levels, cells and insertion delay of both clock trees at both corners,
+# and the uncommon stages of the worst hold paths.
+CLOCK_TREE_DIR = $(MEASURE_DIR)/clock_tree
+
+clock-tree:
+	test -s $(RESULTS)/6_final.odb
+	mkdir -p $(CLOCK_TREE_DIR)
+	rm -f $(CLOCK_TREE_DIR)/*.tsv $(CLOCK_TREE_DIR)/report.txt
+	MEASURE_OUTPUT=$(abspath $(CLOCK_TREE_DIR)) $(MEASURE_RUN) CORNERS='slow fast' \
+	  RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree
+
+# Clock arrival and data delay of the hold paths as estimated after the
+# tree and at global route, against the final extraction, at each corner,
+# and the routed layers and wire figures of the final layout.
+CLOCK_ESTIMATE_DIR = $(MEASURE_DIR)/clock_estimate
+
+clock-estimate:
+	test -s $(RESULTS)/4_cts.odb
+	test -s $(RESULTS)/5_1_grt.odb
+	test -s $(RESULTS)/6_final.odb
+	mkdir -p $(CLOCK_ESTIMATE_DIR)
+	rm -f $(CLOCK_ESTIMATE_DIR)/*.tsv $(CLOCK_ESTIMATE_DIR)/report.txt
+	for session in final_fast tree_fast global_fast final_slow tree_slow global_slow; do \
+	  MEASURE_STAGE=$${session%_*} MEASURE_OUTPUT=$(abspath $(CLOCK_ESTIMATE_DIR)) \
+	    $(MEASURE_RUN) CORNERS=$${session#*_} RUN_SCRIPT=$(CURDIR)/scripts/clock_estimate.tcl \
+	    RUN_LOG_NAME_STEM=clock_estimate_$$session || exit 1; \
+	done
+	MEASURE_STAGE=table MEASURE_OUTPUT=$(abspath $(CLOCK_ESTIMATE_DIR)) \
+	  $(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_estimate.tcl RUN_LOG_NAME_STEM=clock_estimate_table
+
+# Workload power by group at the typical corner, with the sign-off
+# command's extraction and activity, and the hold buffers' share.
+POWER_GROUPS_DIR = $(MEASURE_DIR)/power_groups
+
+power-groups:
+	test -s $(RESULTS)/6_final.odb
+	mkdir -p $(POWER_GROUPS_DIR)
+	rm -f $(POWER_GROUPS_DIR)/*.tsv $(POWER_GROUPS_DIR)/report.txt
+	MEASURE_OUTPUT=$(abspath $(POWER_GROUPS_DIR)) $(MEASURE_RUN) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/power_groups.tcl RUN_LOG_NAME_STEM=power_groups
+
+# The measures must fail without the sign-off command's extraction.
+MEASURES_CASE = $(MEASURE_DIR)/case
+
+measures-case:
+	rm -rf $(MEASURES_CASE)
+	mkdir -p $(MEASURES_CASE)/signoff
+	! $(MAKE) --no-print-directory hold-buffers MEASURE_DIR=$(MEASURES_CASE) MEASURE_SIGNOFF=$(MEASURES_CASE)/signoff \
+	  > $(MEASURES_CASE)/hold_buffers.log 2>&1
+	grep -qF 'FAIL no file at $(abspath $(MEASURES_CASE))/signoff/parasitics/FF.spef' $(MEASURES_CASE)/hold_buffers.log
+	! $(MAKE) --no-print-directory power-groups MEASURE_DIR=$(MEASURES_CASE) MEASURE_SIGNOFF=$(MEASURES_CASE)/signoff \
+	  > $(MEASURES_CASE)/power_groups.log 2>&1
+	grep -qF 'FAIL no file at $(abspath $(MEASURES_CASE))/signoff/parasitics/TT.spef' $(MEASURES_CASE)/power_groups.log
 
 # Edge, layer, extent and pitch of each interface's pins, the supply
 # straps that are pins, and what lies in the keep-out, on the final layout.

@@ -186,3 +186,99 @@ review.
        invalid and the handshake is idle.
      - ``dual_reset`` with ``+first=core`` and ``+first=ring``, no
        commit afterwards
+
+
+3. Release 1.1 plan
+===================
+
+The plan of release 1.1 lowers the ``core_clk`` insertion delay and the
+number of hold buffers. It was worked through in the same way against
+release 1.0 (run R16), and the faults are given in the following table.
+The fixes stand in the plan. The tests and checks that cover them are
+planned for release 1.1 and have not been run on it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The recording run writes ``runs/signoff.csv`` in its own
+       checkout, and a clean checkout of the same commit still holds the
+       file of release 1.0. Release 1.1 lowers the cell area by about 5%
+       and the power by about 2%, beyond the 2% of the ``record`` check,
+       and moves the arcs of the timing models by more than 100 ps, beyond
+       what ``rebuilt`` allows. The clean ``--release`` run therefore
+       fails.
+     - Serious
+     - The recording run comes first, and its ``runs/signoff.csv`` and
+       views are committed as the release commit. The clean
+       ``--release`` run is then made on that commit, and its final
+       database must equal the recording run's.
+     - ``signoff run --record``, then ``signoff run --release`` on the
+       release commit (``record`` and ``rebuilt`` checks), and the two
+       final databases compared byte for byte
+   * - D2
+     - An SoC balanced on the 457.6-ps register mean of release 1.0
+       takes release 1.1 with about 350 ps. By the port budgets at the
+       slow corner, the latest sample arrival at the pin moves from about
+       813 to 705 ps after the edge at the pin, and the records are valid
+       by about 799 instead of 907 ps. The SoC's share of each input
+       path shrinks by about 108 ps, and the outputs change earlier
+       against the SoC's flops, which costs hold there at the fast
+       corner.
+     - Serious
+     - Release 1.1 is declared an interface timing change. The
+       Integration Notes give the SoC-side figures of both releases at
+       the slow and fast corners and ask the SoC to re-balance its tree
+       and re-time with the models of release 1.1.
+     - The timing models of release 1.1 from ``make views``, read into
+       their own column of the SoC-side timing table (Integration Notes,
+       section 3.5)
+   * - D3
+     - The flow's GDS holds each SRAM as an empty cell. The vias of the
+       SRAM grid land on the 0.096-um M4 supply stripes, which the deck's
+       M4 width rules would flag, but the sign-off command takes markers
+       inside an abstract's pins as the abstract's own. The sign-off
+       report does not name the stock rule list, so the rules that stock
+       blocks break too cannot be told from the others.
+     - Serious
+     - The SRAM pins are drawn into a copy of the GDS, and markers inside
+       them are listed apart. The stock rule list is read at run time
+       from the place that the command's help names. A bad-input case
+       places a violation over an SRAM.
+     - ``make drc-whole`` and ``make drc-whole-case``
+   * - D4
+     - The kit's delay cells ``HB1xp67`` to ``HB4xp67`` all match the
+       flow's ``*xp*`` don't-use pattern, and the chain check traces
+       links through BUF and INV cells only. One delay cell in place of
+       several buffers is therefore not available as the plan is
+       written, and ``BUFx2`` is the smallest repair cell.
+     - Moderate
+     - The plan states the choice: delay cells are allowed for hold
+       repair alone, must be shown clean at detailed routing, and the
+       chain check is extended to trace them.
+     - ``make hold-buffers``, and the chain check of ``make check-final``
+       extended to delay cells
+   * - D5
+     - 5,704 fewer ``BUFx2`` save 416 um², which leaves 10,649 um² of
+       cells against the planned 10,500 um². The hold buffers draw less
+       than 1 mW of the planned 1.75-mW cut in power.
+     - Moderate
+     - The cell area target is 10,650 um². The logic power target is
+       32.0 mW, with the clock tree's group reported beside it. The total
+       power target, which the other two fix, is dropped.
+     - ``goals`` and ``power`` checks of ``signoff run``, and
+       ``make hold-buffers``
+   * - D6
+     - The hold margins of the stages before routing do not cover the
+       worst error of their estimates. The estimates are optimistic on
+       every path, so those stages repair too little.
+     - Minor
+     - The plan asks for the cause of the optimism, and each change's
+       correlation is confirmed on its own routed database.
+     - ``make hold-correlation`` on the routed database of each change

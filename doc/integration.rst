@@ -318,6 +318,124 @@ At power-up the SoC brings the macro up in the following order:
 5. Start the sample streams. A frame opens at the first ``tuser`` after
    the core holds a valid constant set.
 
+3.5 SoC-side timing by release
+------------------------------
+
+The SoC times the ports of the macro with its timing models, which count
+from the ``core_clk`` edge at the macro's pin and hold the macro's
+insertion delay in their arcs. The following table gives the figures
+that the SoC's clock tree and port timing rest on, in ps after the
+``core_clk`` edge at the pin, for each release at the slow and the fast
+corner. The figures of release 1.0 were read from the committed models
+of run R16 (``konya_ddce_slow.lib`` and ``konya_ddce_fast.lib``), except
+the insertion delay, which is the register mean of section 3.2. The pin
+and the edge that set each figure stand beside it. The output figures
+are for a 10-fF load, interpolated in the arc's load table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 40 30
+
+   * - Figure
+     - Corner
+     - Read as
+     - Release 1.0 (R16)
+   * - ``core_clk`` insertion delay
+     - Slow
+     - Register mean of ``make clock-report`` (section 3.2)
+     - 457.6
+   * - ``core_clk`` insertion delay
+     - Fast
+     - Register mean of ``make clock-report`` (section 3.2)
+     - 285.8
+   * - Latest sample arrival
+     - Slow
+     - 889 ps less the largest ``setup_rising`` arc of the
+       ``s0_axis_*`` and ``s1_axis_*`` pins
+     - 1,086.2 (``s0_axis_tdata[30]``, falling)
+   * - Latest sample arrival
+     - Fast
+     - 889 ps less the largest ``setup_rising`` arc of the
+       ``s0_axis_*`` and ``s1_axis_*`` pins
+     - 1,051.6 (``s1_axis_tvalid``, falling)
+   * - Sample held until
+     - Slow
+     - Largest ``hold_rising`` arc of the ``s0_axis_*`` and
+       ``s1_axis_*`` pins
+     - 341.6 (``s0_axis_tvalid``, falling)
+   * - Sample held until
+     - Fast
+     - Largest ``hold_rising`` arc of the ``s0_axis_*`` and
+       ``s1_axis_*`` pins
+     - 227.9 (``s0_axis_tvalid``, falling)
+   * - Latest ``m_axis_tready`` arrival
+     - Slow
+     - 889 ps less the larger ``setup_rising`` arc of ``m_axis_tready``
+     - 1,001.4 (falling)
+   * - Latest ``m_axis_tready`` arrival
+     - Fast
+     - 889 ps less the larger ``setup_rising`` arc of ``m_axis_tready``
+     - 974.1 (rising)
+   * - ``m_axis_tready`` held until
+     - Slow
+     - Larger ``hold_rising`` arc of ``m_axis_tready``
+     - 263.6 (falling)
+   * - ``m_axis_tready`` held until
+     - Fast
+     - Larger ``hold_rising`` arc of ``m_axis_tready``
+     - 202.1 (falling)
+   * - Earliest record output change
+     - Slow
+     - Smallest ``rising_edge`` arc of the ``m_axis_tdata``,
+       ``m_axis_tvalid`` and ``m_axis_tlast`` pins
+     - 524.0 (``m_axis_tdata[59]``, falling)
+   * - Earliest record output change
+     - Fast
+     - Smallest ``rising_edge`` arc of the ``m_axis_tdata``,
+       ``m_axis_tvalid`` and ``m_axis_tlast`` pins
+     - 333.5 (``m_axis_tdata[59]``, falling)
+   * - Latest record output change
+     - Slow
+     - Largest ``rising_edge`` arc of the ``m_axis_tdata``,
+       ``m_axis_tvalid`` and ``m_axis_tlast`` pins
+     - 619.2 (``m_axis_tvalid``, rising)
+   * - Latest record output change
+     - Fast
+     - Largest ``rising_edge`` arc of the ``m_axis_tdata``,
+       ``m_axis_tvalid`` and ``m_axis_tlast`` pins
+     - 371.9 (``m_axis_tvalid``, rising)
+
+The figures hold no clock uncertainty, driver or wire of the SoC. The
+setup and hold arcs are scalars taken with a sharp input edge, so the
+slew and delay of the SoC's driver come out of the input figures.
+
+Each output has one clock-to-output arc, written from the late path of
+its corner, so the earliest output change in the table is the late delay
+of the fastest output. Timed with OpenROAD on the final layout of run
+R16 with its sign-off extraction and a 10-fF load, the first record
+output changes 481.2 ps after the edge at the slow corner and 307.3 ps
+at the fast corner, 42.8 and 26.3 ps before the models' figures, and the
+last one settles by 650.7 and 390.9 ps, 31.5 and 19.0 ps after them.
+The SoC should hold these differences as margin for hold and setup on
+the record outputs.
+
+The models give more room than the port budgets of section 3.3. By the
+budgets a sample must reach its pin about 457.6 + 355 = 813 ps after
+the edge at the slow corner, and the records are valid by about
+457.6 + 449 = 907 ps. The models allow a sample until 1,086.2 ps and
+have the records valid by 619.2 ps, because the macro's own part of each
+port path is shorter than its share. In the ``slack`` check of run R16
+the worst sample input, ``s0_axis_tdata[30]``, had +191.4 ps of setup
+slack in ``func`` at the slow corner. The macro is signed off against
+the budgets, and the room beyond them can change with every layout.
+
+Release 1.1 lowers the ``core_clk`` insertion delay and is therefore an
+interface timing change. A tree balanced on the register mean of release
+1.0 brings the macro's registers earlier against the SoC's flops, so the
+SoC re-balances its tree to the new register mean and re-times the ports
+with the models of release 1.1, whose figures join the table as a column
+of their own.
+
 
 4. Configuration ring
 =====================
