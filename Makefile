@@ -449,6 +449,52 @@ drc-windows-case:
 	grep -qF 'which another clip of $(DRC_CASE) holds' $(DRC_CASE).log
 
 # ----------------------------------------------------------------------
+# Whole-die DRC
+# ----------------------------------------------------------------------
+
+# The flow's KLayout deck on every window of the die, in place of the
+# windows that the sign-off draws leave out (scripts/drc_whole.py). The
+# deck reads a copy of the GDS in which each SRAM is drawn as its LEF
+# pins, as the sign-off command draws it, cut into a clip of each 10-um
+# window with the command's margin and nearest tap cell. It runs flat on
+# DRC_THREADS clips at a time, one thread each. A clip is stopped after
+# 20 minutes or at 6 GB resident, and the run at 8 GB in all. Markers in
+# the rules that the sign-off command counts as stock are listed by rule
+# and window, and any other marker outside the SRAM pins fails. DRC_RUNS
+# gives the draws that mark windows as judged. In deep mode on the whole
+# die the deck did not finish (R18), because one latch-up statement grew
+# past 30 GB.
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+DRC_GDS       ?= $(RESULTS)/6_final.gds
+DRC_WHOLE_DIR ?= build/drc_whole
+DRC_THREADS   ?= 4
+DRC_STOCK     ?= /opt/signoff/signoff/asap7.py
+DRC_WHOLE = $(PYTHON_EXE) scripts/drc_whole.py --threads $(DRC_THREADS) --timeout 20 \
+  --memory-per-run 6 --memory-total 8 \
+  --deck $(PLATFORM_DIR)/drc/asap7.lydrc --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --stock $(DRC_STOCK) --gds $(DRC_GDS)
+
+drc-whole:
+	$(DRC_WHOLE) --out $(DRC_WHOLE_DIR) $(DRC_RUNS)
+
+# The check must fail on a copy with two M3 wires 12 nm apart in the
+# keep-out and two M5 wires 12 nm apart over an SRAM, in windows that no
+# draw judged. Only the two windows of those wires are run, to save the
+# 50 minutes of the whole die. A run on part of the die never passes.
+DRC_WHOLE_CASE = $(DRC_WHOLE_DIR)_case
+DRC_CASE_SHAPES = \
+  --add 'M3 130.000 14.000 130.040 15.000' --add 'M3 130.052 14.000 130.092 15.000' \
+  --add 'M5 40.008 118.000 40.032 119.000' --add 'M5 40.044 118.000 40.068 119.000'
+DRC_CASE_WINDOWS = --window 13,1 --window 4,12
+
+drc-whole-case:
+	rm -rf $(DRC_WHOLE_CASE)
+	! $(DRC_WHOLE) --out $(DRC_WHOLE_CASE) $(DRC_CASE_SHAPES) $(DRC_CASE_WINDOWS) $(DRC_RUNS) > $(DRC_WHOLE_CASE).log 2>&1
+	grep -qF 'FAIL M3.S.1 at (130.046, 14.500) in window (13, 1), never judged, keep-out' $(DRC_WHOLE_CASE).log
+	grep -qF 'FAIL M5.S.1 at (40.032, 118.500) in window (4, 12), never judged, over SRAMs' $(DRC_WHOLE_CASE).log
+	grep -qE 'DRC WHOLE-DIE FAILED: [0-9]+ markers in [0-9]+ rules that are not stock' $(DRC_WHOLE_CASE)/report.txt
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 

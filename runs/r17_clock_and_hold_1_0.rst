@@ -39,10 +39,15 @@ Hold buffers
 
 ``make hold-buffers`` times the functional and shift modes at FF and SS
 in four sessions and classifies every endpoint whose worst hold path in
-one of them passes a hold buffer. All 11,404 hold buffers are
-BUFx2_ASAP7_75t_L. They lie on the worst paths of 8,556 endpoints. The
-classes are given in the following table (buffers counted for a class
-serve that class alone; 967 serve endpoints of several classes).
+one of them passes a hold buffer. A hold buffer is an instance that the
+flow's repair named ``hold`` and a number, at the top or inside a unit's
+name (``u_fft/hold6696``). The final netlist holds 12,830 of them, all
+BUFx2_ASAP7_75t_L, on the worst paths of 10,069 endpoints. The figure of
+11,404 given for R15 and R16 before, and in the first run of this
+script, counted the names at the top alone, and left out the 1,426
+inside unit names. The classes are given in the following table
+(buffers counted for a class serve that class alone; 970 serve
+endpoints of several classes, and 184 lie on no endpoint's worst path).
 
 ==================================  =========  ===========  =====  =====  =====  =====  =======
 Class                               Endpoints  Buffers per  1      2      3      4+     Buffers
@@ -51,25 +56,27 @@ Class                               Endpoints  Buffers per  1      2      3     
 Scan link, different branches       6,361      1.66         4,021  1,164  659    517    9,630
 Scan link, under one clock gate     209        1.01         207    2      0      0      181
 Scan link, on one leaf              26         1.00         26     0      0      0      25
-Functional, u_path_search           1,241      3.49         40     299    374    528    6
-Functional, u_fft                   314        2.08         185    31     58     40     122
-Functional, u_refine_bank           241        1.44         187    22     22     10     45
-Functional, u_capture_0             64         1.31         44     20     0      0      25
-Functional, other units             31         --           --     --     --     --     12
+Functional, u_path_search           1,605      3.13         79     615    383    528    63
+Functional, u_fft                   1,045      1.43         857    56     82     50     961
+Functional, u_refine_bank           608        1.25         513    61     20     14     315
+Functional, u_capture_0             64         1.38         43     18     3      0      29
+Functional, u_window_buffer         46         2.26         23     10     3      10     43
+Functional, other units             36         --           --     --     --     --     41
 Input port to register              66         5.80         2      0      0      64     383
 Scan input port                     3          1.67         2      0      1      0      5
 ==================================  =========  ===========  =====  =====  =====  =====  =======
 
-Scan links carry 9,836 of the buffers (86%), and three buffers lie on
-no endpoint's worst path. Most functional endpoints
-of ``u_path_search`` are the D pins of the reorder buffer (1,097), all
-fed from ``u_reorder.access_power``, whose buffers are shared with the
-scan links of the same flops and count as mixed. The 66 input port
-endpoints are the ``s0_axis_tdata`` and ``s1_axis_tdata`` bits into the
-capture port registers, at 5.8 buffers each (383 in all), because their
-hold input delay is 0 ps from the register mean and the port registers
-lie up to 16 ps after it at FF. No worst hold path into an SRAM pin, out
-of an SRAM or into an output port passes a hold buffer.
+Scan links carry 9,836 of the buffers (77%). Most functional endpoints
+of ``u_path_search`` are the D pins of the reorder buffer, all fed from
+``u_reorder.access_power``, whose buffers are shared with the scan links
+of the same flops and count as mixed. The functional endpoints of
+``u_fft`` are mostly the feedback delay lines of its butterflies, which
+are register-to-register shifts. The 66 input port endpoints are the
+``s0_axis_tdata`` and ``s1_axis_tdata`` bits into the capture port
+registers, at 5.8 buffers each (383 in all), because their hold input
+delay is 0 ps from the register mean and the port registers lie up to
+16 ps after it at FF. No worst hold path into an SRAM pin, out of an
+SRAM or into an output port passes a hold buffer.
 
 The scan link's slack without its buffers was computed from the timer:
 its slack, less the data delay from the launching QN pin to SI, plus an
@@ -256,10 +263,10 @@ Total                                  78.428     78.432
 Logic (total less SRAMs)               33.153     33.157
 Clock buffers and inverters    2,556   11.786
 Clock gates                    241     0.290
-Hold buffers                   11,404  0.878
+Hold buffers                   12,830  1.049
 =============================  ======  =========  ========
 
-The hold buffers take 0.88 mW, 2.6% of the logic. The clock group takes
+The hold buffers take 1.05 mW, 3.2% of the logic. The clock group takes
 36% of the logic. In its table of instances (``instances.tsv``) the
 1,652 BUFx12 and BUFx12f cells of both trees take 11.24 mW, and the 902
 dummy loads 0.42 mW. The macro figure rests on the abstract SRAM model
@@ -285,7 +292,7 @@ For release 1.1
 - Scan order after the tree. Links that share a leaf or a clock gate
   need no hold buffer, and links that meet at level 3 to 7 need the
   most. Chains ordered by leaf and then by gate after the tree would
-  remove most of the 9,836 buffers on scan links and part of the 0.88 mW.
+  remove most of the 9,836 buffers on scan links and part of the 1.05 mW.
 - Insertion. Every register passes 11 to 15 cells, with about four at
   the root (two port buffers, two delay buffers) and leaves of 9.4 sinks
   on BUFx12. Larger leaf clusters and fewer balancing stages would lower

@@ -32,6 +32,7 @@ R13  60776f4       sign-off     +8.5        0            +3.4     0         0   
 R14  60776f4       sign-off     +9.2        0            +5.8     0         0        11,065       ECO to 8 ps; chain check failed
 R15  60776f4       sign-off     +8.3        0            +6.0     0         0        11,065       SIGNOFF PASS, all scripts (5c7fa20)
 R16  60776f4       sign-off     +8.3        0            +6.0     0         0        11,065       release 1.0, --release PASS (180c17f)
-R17  60776f4       measures     +8.3        0            +6.0     0         0        11,065       86% of hold buffers on scan links
+R17  60776f4       measures     +8.3        0            +6.0     0         0        11,065       77% of hold buffers on scan links
+R18  60776f4       drc-whole    +8.3        0            +6.0     0         0 (459)  11,065       whole-die stand-in passes on 1.0
 R19  60776f4       global rt    -2.1        not read     --       0         --       not kept     chains along the tree, SLVT tree
 ===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================

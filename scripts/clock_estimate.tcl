@@ -433,7 +433,7 @@ proc net_kind {net} {
   set source [$driver getInst]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-      if {[[$driver getMTerm] getName] eq "QN" || [regexp {^hold[0-9]+$} [$source getName]]} {
+      if {[[$driver getMTerm] getName] eq "QN" || [regexp {(^|/)hold[0-9]+$} [$source getName]]} {
         return scan
       }
     }

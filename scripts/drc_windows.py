@@ -56,6 +56,13 @@ def fail(message):
     sys.exit(2)
 
 
+def window_grid(die):
+    """Columns, rows and pitches of the windows of a die box in um."""
+    columns = math.ceil(die.width() / WINDOW_UM - 1e-9)
+    rows = math.ceil(die.height() / WINDOW_UM - 1e-9)
+    return columns, rows, die.width() / columns, die.height() / rows
+
+
 def locate(path):
     """Die box, grid and (column, row) of one clip, or None with a reason."""
     layout = kdb.Layout()
@@ -67,10 +74,7 @@ def locate(path):
     die = top.dbbox()
     if die.width() <= 0 or die.height() <= 0:
         fail(f"{path} has an empty outline")
-    columns = math.ceil(die.width() / WINDOW_UM - 1e-9)
-    rows = math.ceil(die.height() / WINDOW_UM - 1e-9)
-    pitch_x = die.width() / columns
-    pitch_y = die.height() / rows
+    columns, rows, pitch_x, pitch_y = window_grid(die)
     outline = ((round(die.left, 3), round(die.bottom, 3), round(die.right, 3), round(die.top, 3)),
                (columns, rows))
     extent = kdb.DBox()
@@ -92,16 +96,13 @@ def locate(path):
         reach[0][0], reach[0][1], reach[1][0], reach[1][1])
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folders", nargs="+")
-    args = parser.parse_args()
-
+def judged_windows(folders):
+    """Die, grid, the draws that judged each window, clips not placed, and the reports' window count."""
     die = grid = None
     judged = {}
     unplaced = []
     die_windows = None
-    for folder in args.folders:
+    for folder in folders:
         clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")),
                        key=lambda p: int(re.search(r"window(\d+)\.gds$", p).group(1)))
         if not clips:
@@ -139,7 +140,15 @@ def main():
             places.add(place)
             judged.setdefault(place, []).append(folder)
         print(f"{folder}: {len(clips)} clips, {len(places)} placed")
+    return die, grid, judged, unplaced, die_windows
 
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folders", nargs="+")
+    args = parser.parse_args()
+
+    die, grid, judged, unplaced, die_windows = judged_windows(args.folders)
     total = grid[0] * grid[1]
     if total != die_windows:
         fail(f"the grid of {grid[0]} x {grid[1]} windows is not the {die_windows} of the reports")

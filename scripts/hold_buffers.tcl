@@ -46,7 +46,7 @@ proc is_repeater {inst} {
 }
 
 proc is_hold_buffer {inst} {
-  return [regexp {^hold[0-9]+$} [$inst getName]]
+  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
 }
 
 proc pin_name {iterm} {

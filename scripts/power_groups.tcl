@@ -158,7 +158,7 @@ proc group_of {name cell} {
 
 # Subsets of the groups, by instance name and cell.
 proc subset_of {name cell group} {
-  if {[regexp {^hold[0-9]+$} $name]} {
+  if {[regexp {(^|/)hold[0-9]+$} $name]} {
     return "hold buffers"
   }
   if {$group eq "clock"} {
