@@ -571,11 +571,12 @@ insertion delay in their arcs, and carry no driver, load or port budget,
 which the SoC applies itself. Their arcs through the SRAMs are estimates.
 They give VDD and VSS as ``pg_pin`` groups (primary power and primary
 ground) with a voltage map at the model's nominal voltage (0.63 V slow,
-0.77 V fast); the signal pins name no related supply pin, and the
-macro has one of each. The check of ``make views`` links each model with
-the abstract LEF in a top that holds one instance of the macro, each pin
-on a port of its own, and requires timing arcs and setup and hold checks
-with no warning.
+0.77 V fast), and the macro has one of each. The signal pins of release
+1.0's models name no related supply pin; the views script names VDD and
+VSS as every signal pin's related pins from commit 1e19d6b on. The check
+of ``make views`` links each model with the abstract LEF in a top that
+holds one instance of the macro, each pin on a port of its own, and
+requires timing arcs and setup and hold checks with no warning.
 The Konya-DDCE Specification, the Konya-DDCE Interface and the Python
 reference model are handed over with the views.
 
@@ -638,7 +639,7 @@ Scan                                  The scan shift simulation is two-state and
                                       was checked with ``scan_en`` at 0 only.
 Timing models                         Their arcs through the SRAMs are estimates. They were linked in a
                                       top on OpenROAD alone (``make views``); no other SoC flow has
-                                      read them, and their signal pins name no related supply pin.
+                                      read them, and release 1.0's signal pins name no related supply pin.
 SoC-level timing                      No flat timing of the SoC with the macro was run. The macro was
                                       timed alone against its port budgets, with +6.0 ps of hold at the
                                       fast corner and +8.3 ps of setup at the slow corner (R15). The

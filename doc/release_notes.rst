@@ -18,7 +18,7 @@ reference model.
 1.1 Contents
 ------------
 
-Release 1.0 is commit 180c17f of this repository, tagged ``v1.0``. It holds:
+Release 1.0 is commit 180c17f of this repository. It holds:
 
 - the RTL of ``konya_ddce``, frozen at commit 60776f4, with its unit
   testbenches, the top-level testbench and the Python reference model;
@@ -101,6 +101,16 @@ of the keep-out and 78 elsewhere, were never drawn and have not been
 checked (row ``drc-window-coverage`` in ``signoff/pending``, counted by
 ``make drc-windows``, R16 record).
 
+After the release, the flow's own KLayout deck was run on a clip of each
+of the 459 windows of the release GDS, cut as the sign-off command cuts
+its own, with the SRAMs drawn as their LEF pins (``make drc-whole``,
+R18). It found no marker outside the SRAM pins in a rule that the
+command does not count as stock. The 3,216 markers inside the SRAM pins
+(M4.S.2 and M4.S.3) lie where the abstract's own M4 signal pins end
+24 nm short of its supply stripes. This stand-in is the flow's deck and
+not the sign-off command's check, and it judges neither density nor LVS,
+so the row stays open.
+
 
 2. Known weaknesses
 ===================
@@ -147,12 +157,23 @@ design and its flow. None of them fails a check of the sign-off.
   falls. This is safe because the core finishes a copy within about 4.4 ns,
   well inside the 10 ns ring period; a faster ring clock would need a
   longer hold-off.
-- The final netlist holds 11,404 hold buffers (R15; 9,027 were added
-  after the tree, 3,790 at global route with its 15-ps margin and a few
-  in the route ECO), most of them on scan links (5,346 in R05), whose
-  direct ``QN`` to ``SI`` paths are shorter than the hold time, 8 ps of
-  uncertainty and the flow's margin. They cost about 10% of the
-  standard-cell area.
+- The final netlist holds 12,830 hold buffers (R16, ``make
+  hold-buffers``; 11,404 were given before, counting the names at the
+  top of the netlist alone), 9,836 of them on scan links, 9,630 on links
+  whose flops hang on different branches of the tree (R17). They cost
+  about 8% of the standard-cell area. Release 1.1 orders the chains
+  along the tree to remove most of them.
+- The timing models hold one clock-to-output arc per output, from the
+  late path of their corner, so the earliest output change that they
+  give is 42.8 ps (slow) and 26.3 ps (fast) later than the layout's, which
+  is optimistic for the SoC's hold on the record outputs (Integration
+  Notes, section 3.5). Their setup and hold arcs are scalars taken with a
+  sharp input edge.
+- The ``shift`` mode of the sign-off times 3,882 endpoints against
+  24,617 in ``func``, and has a hold check on 282 of the 6,596 scan links
+  that R16 repaired (R17). The ``func`` mode times every link with
+  ``scan_en`` at 0, whose slacks were within 1.4 ps (FF) and 3.7 ps (SS)
+  of ``shift``'s where both time a link. The cause was not traced.
 - The SRAM clock pins lead the register mean by up to 118 ps at the fast
   corner and 190 ps at the slow one (R15, routed), more than the 60 ps
   needed, which is taken from the setup of the SRAM inputs (+38.7 ps
@@ -166,5 +187,6 @@ design and its flow. None of them fails a check of the sign-off.
   before routing run up to 16 ps optimistic, so a layout change can
   bring a miss back, which the ECO's extraction then shows and repairs.
 - The timing models were linked in a top on OpenROAD alone (``make
-  views``). No other SoC flow has read them, and their signal pins name
-  no related supply pin.
+  views``). No other SoC flow has read them, and the signal pins of
+  release 1.0's models name no related supply pin (the views script
+  names VDD and VSS from commit 1e19d6b on).

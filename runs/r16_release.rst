@@ -9,7 +9,7 @@ Run
 ---
 
 ``make signoff SKIP_REPORT_METRICS=1 SIGNOFF_ARGS=--release`` in a clean
-clone of commit 180c17f, the release commit (tag ``v1.0``; frozen RTL of
+clone of commit 180c17f, the release commit (frozen RTL of
 60776f4), with an empty environment (``env -i``, an empty home folder
 and a PATH of /usr/local/bin, /usr/bin and /bin) and sign-off command
 1.6d, from 04:05 to 06:20, with make's exit status 0. Stages run on 8

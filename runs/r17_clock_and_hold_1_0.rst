@@ -121,14 +121,14 @@ on average 5.9 tree buffers, 1.0 leaf buffer, 2.1 delay buffers of the
 upper levels, the 2 repair buffers at the port, and 0.9 clock gates. The levels are given in the
 following table (cells from the port to the clock pin).
 
-======  =====  ===  ===  ===  =====  =====  =====  =====
-Group   Sinks  L3   L4   L5   L11    L12    L13    L14+
-======  =====  ===  ===  ===  =====  =====  =====  =====
-Free    951    --   --   --   60     134    757    --
-Gated   10,331 --   --   --   --     1,234  5,699  3,398
-Port    130    --   --   --   64     66     --     --
-SRAM    8      2    2    4    --     --     --     --
-======  =====  ===  ===  ===  =====  =====  =====  =====
+======  ======  ===  ===  ===  =====  =====  =====  =====
+Group   Sinks   L3   L4   L5   L11    L12    L13    L14+
+======  ======  ===  ===  ===  =====  =====  =====  =====
+Free    951     --   --   --   60     134    757    --
+Gated   10,331  --   --   --   --     1,234  5,699  3,398
+Port    130     --   --   --   64     66     --     --
+SRAM    8       2    2    4    --     --     --     --
+======  ======  ===  ===  ===  =====  =====  =====  =====
 
 Insertion delay is the arrival of the rising edge, midway between early
 and late, as the sign-off command's clock helper measures it. The port
@@ -216,14 +216,14 @@ The routed wire of the final layout is given in the following table
 (share of length by layer, and the extraction's wire capacitance and
 resistance over the routed length; vias are in the resistance).
 
-=========  ======  ====  ====  ====  ====  ====  ==========  ========  =========
-Nets       Length  M2    M3    M4    M5    M6    Routed /    Extr.     Extr.
-           (um)                                  HPWL        fF/um     ohm/um
-=========  ======  ====  ====  ====  ====  ====  ==========  ========  =========
-Clock      44,968  15%   29%   37%   15%   4%    1.28        0.166     45.7
-Scan link  47,520  28%   44%   22%   2%    4%    1.08        0.155     62.9
-Signal     291,448 23%   32%   24%   6%    16%   1.17        0.160     56.9
-=========  ======  ====  ====  ====  ====  ====  ==========  ========  =========
+=========  =======  ====  ====  ====  ====  ====  ==========  ========  =========
+Nets       Length   M2    M3    M4    M5    M6    Routed /    Extr.     Extr.
+           (um)                                   HPWL        fF/um     ohm/um
+=========  =======  ====  ====  ====  ====  ====  ==========  ========  =========
+Clock      44,968   15%   29%   37%   15%   4%    1.28        0.166     45.7
+Scan link  47,520   28%   44%   22%   2%    4%    1.08        0.155     62.9
+Signal     291,448  23%   32%   24%   6%    16%   1.17        0.160     56.9
+=========  =======  ====  ====  ====  ====  ====  ==========  ========  =========
 
 The placement estimate takes 0.189 fF/um and 20.3 ohm/um for clock nets
 (M4) and 0.173 fF/um and 32.3 ohm/um for signals. The clock capacitance
@@ -252,19 +252,19 @@ power limits' 2.5 mW per SRAM, and groups the cells as the sign-off
 command does. It fails when a group differs from the sign-off report by
 more than 0.01 mW. Its figures are given in the following table (mW).
 
-=============================  ======  =========  ========
-Group or part                  Cells   Total      Sign-off
-=============================  ======  =========  ========
-Sequential                     11,602  11.934     11.934
-Combinational                  171,983 9.142      9.145
-Clock                          2,797   12.076     12.078
-Macro (estimate)               8       45.275     45.275
-Total                                  78.428     78.432
-Logic (total less SRAMs)               33.153     33.157
-Clock buffers and inverters    2,556   11.786
-Clock gates                    241     0.290
-Hold buffers                   12,830  1.049
-=============================  ======  =========  ========
+=============================  =======  =========  ========
+Group or part                  Cells    Total      Sign-off
+=============================  =======  =========  ========
+Sequential                     11,602   11.934     11.934
+Combinational                  171,983  9.142      9.145
+Clock                          2,797    12.076     12.078
+Macro (estimate)               8        45.275     45.275
+Total                                   78.428     78.432
+Logic (total less SRAMs)                33.153     33.157
+Clock buffers and inverters    2,556    11.786
+Clock gates                    241      0.290
+Hold buffers                   12,830   1.049
+=============================  =======  =========  ========
 
 The hold buffers take 1.05 mW, 3.2% of the logic. The clock group takes
 36% of the logic. In its table of instances (``instances.tsv``) the

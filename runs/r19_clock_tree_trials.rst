@@ -16,7 +16,9 @@ estimate on placement parasitics, printed by the tree hook) and at global
 route (``estimate_parasitics -global_routing`` in a session of its own on
 ``5_1_grt.odb``). None was routed in detail. The figures are therefore
 estimates of the flow, not sign-off figures, and the thread count differs
-from the Makefile's eight, so they are not those of a whole run.
+from the Makefile's eight, so they are not those of a whole run. E2's
+scripts are those of commit 1e19d6b; the changes of E3 and E4 were made
+in the trials' checkouts and are not committed.
 
 R17 decided what was tried. Of R16's 11,404 hold buffers, 9,836 sit on
 scan links, and 9,630 of those on links whose two flops hang on different
@@ -32,7 +34,8 @@ Trial       Change against R16's flow
 E1          Scan chains re-ordered along the tree once it is built
             (``flow/scan_restitch.tcl``); tree as in R16 (LVT BUFx12)
 E2          E1, with the tree of SLVT BUFx12 and the 241 clock gates swapped
-            to SLVT (``flow/config.mk``, ``flow/cts_pre.tcl``)
+            to SLVT (``flow/config.mk``, ``flow/cts_pre.tcl``), and a sink
+            clustering size of 30 (``CTS_CLUSTER_SIZE``)
 E3          E2, with the clock gates clustered 16 to a buffer within 50 um
             (``-macro_clustering_size 16 -macro_clustering_max_diameter 50``)
 E4          E2, with the trunk from the pin to the root rebuilt as four
@@ -73,7 +76,7 @@ SRAM lead, FF, tree (ps)        70.8 to 116.6   same     67.0     71.0     74.1
 R16's estimate after the tree (532.7 ps) stood 75 ps above its sign-off
 figure (457.6 ps). R17 found both estimates before routing to put every
 clock pin some 17% late at the slow corner, so the trials' means can be
-compared with each other, not with the specification's 350 ps.
+compared with each other, not with release 1.1's target of 350 ps.
 
 Findings
 --------
@@ -93,15 +96,20 @@ Findings
   SRAM pairs' need, and with a tap buffer on each SRAM branch the long
   wire to the pair left the pins too late. E4 as tabled lets the SRAM
   pairs hang on the trunk.
-- The estimate of R16's tree (532.7 ps) and its sign-off figure (457.6 ps)
-  suggest that E2 signs off near 420 ps and E4 near 395 ps, both above
-  the specification's 350 ps, and neither within 60 ps of spread. This is
-  an inference from R16's ratio, not a measurement.
+- R20 signed off E2's tree, without the clustering size of 30, at
+  396.2 ps and a spread of 97.1 ps at SS, both above release 1.1's targets
+  of 350 ps and 60 ps.
 
 Decision
 --------
 
-E2 went into commit 1e19d6b, the first candidate of release 1.1 (R20).
+E2 went into commit 1e19d6b, the first candidate of release 1.1 (R20),
+without its sink clustering size of 30, which had not changed the tree's
+levels in the tree builder's log. R20's own tree stage then estimated
+449.7 ps at SS, not 492.1 ps, on a placement rebuilt from the same
+inputs. The clustering size
+is the one setting that differs (apart from R20's eight threads), so it
+likely cost E2, E3 and E4 about 40 ps each; this was not tried alone.
 E4's trunk is kept for the next candidate, after R20 shows the sign-off
 figures of E2. What else holds insertion and spread, which R17 and E4
 point to, is the delay buffers that the tree builder adds to balance
