@@ -147,6 +147,40 @@ Findings
 Not run
 -------
 
-``make hold-correlation`` was not run on R20. The whole-die DRC stand-in
-ran on R20's GDS after the run (``make drc-whole``, with R20's own draw
-as the judged windows); its result is in the README.
+``make hold-correlation`` was not run on R20.
+
+Whole-die DRC
+-------------
+
+After the run, ``make drc-whole`` ran the flow's deck on a clip of each
+of the 459 windows of R20's GDS, with R20's own draw as the judged
+windows (3,031 s on four clips at a time)::
+
+    Class                       Windows    Run    Stock  Not stock  SRAM pins
+    judged                           92     92    52730          0        289
+    never judged, over SRAMs        129    129    38407          0       2180
+    never judged, keep-out           27     27        0          0          0
+    never judged, elsewhere         211    211   104472          0        749
+    DRC WHOLE-DIE PASSED
+
+The 3,218 markers inside the SRAM pins are the 3,216 of release 1.0
+(M4.S.2 and M4.S.3 where the abstract's M4 pins end short of its supply
+stripes, R18) and two M4.S.4 markers on the same pin edge, at the south
+end of one SRAM (x 111.094 um, y 79.08 and 79.14 um). Whether a wire of
+the top takes part in those two was not traced.
+
+Route ECO probe
+---------------
+
+After R20, a probe copied R20's build folder and ran the route ECO stage
+alone with a change to ``flow/route_eco.tcl``: when its detailed route
+stopped on DRT-1231, it read the pin from the stage's log, destroyed the
+wires of that pin's net and routed again, up to three times, as the
+sign-off command's notes on closing describe. The retry served (the
+router no longer stopped), but the first ECO round then ended its five
+iterations with 57 violations, where the main routing had none, so the
+stage would have kept the main routing all the same. The second round
+did not finish before the machine was shut down, and the probe's folder
+was lost with it. Why the rerouted die keeps violations was not found.
+The change is not in the flow: it would add up to an hour to each whole
+run and change no result while the ECO keeps the main routing.

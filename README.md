@@ -44,8 +44,10 @@ the clock tree once the tree is built (`flow/scan_restitch.tcl`) and
 builds the tree of SLVT buffers and clock gates. Its whole run R20
 passed every check of the sign-off command but `rebuilt`, which fails as
 the release plan expects until the new views are committed, and every
-project script. The following table gives release 1.1's targets against
-R16 and R20.
+project script. The whole-die DRC stand-in also passed on R20's GDS
+(`make drc-whole`, no marker outside stock rules beyond the SRAM
+abstracts' pin edges in any of the 459 windows). The following table
+gives release 1.1's targets against R16 and R20.
 
 | Target of release 1.1 | Limit | R16 (1.0) | R20 (1e19d6b) |
 |---|---|---|---|
