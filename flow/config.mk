@@ -70,6 +70,9 @@ export POST_DETAIL_PLACE_TCL = $(DDCE_ROOT)/flow/supply_check.tcl
 # corner. In R16 the registers saw 457.6 ps of insertion there, over half
 # the period, and each stage carries the derate into hold.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+# Leaf buffers are sized down after the tree is built (flow/cts_post.tcl):
+# a leaf drives about nine registers within 60 um.
+export DDCE_LEAF_BUFFER       = BUFx6f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(DDCE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(DDCE_ROOT)/flow/cts_post.tcl
 

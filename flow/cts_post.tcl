@@ -245,6 +245,63 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 utl::report "Clock: $split long leaf nets split"
 
+# ----------------------------------------------------------------------
+# Threshold voltage and size of the lower levels
+# ----------------------------------------------------------------------
+
+# The tree is built of SLVT BUFx12, which took 61 ps from the registers'
+# mean insertion at the slow corner but cost 2.3 mW more than the LVT tree
+# at the workload (R20). Most of its buffers sit below the clock gates and
+# at the leaves, where each stage is short. The buffers below a clock gate
+# and the leaf buffers (those that drive a register's clock pin) go back
+# to LVT, and each leaf buffer is sized to DDCE_LEAF_BUFFER; the levels
+# above the gates, the gates and the delay buffers that balance the
+# branches keep SLVT. The SRAM clocks and the port registers are balanced
+# below, after this change.
+set leaf_master  [[ord::get_db] findMaster $::env(DDCE_LEAF_BUFFER)]
+set lower_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+if {$leaf_master eq "NULL" || $lower_master eq "NULL"} {
+  utl::error FLW 947 "No master $::env(DDCE_LEAF_BUFFER) or BUFx12_ASAP7_75t_L for the tree's lower levels."
+}
+set below {}
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    foreach net [below_gate $inst] {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set below [[$driver getInst] getName] 1
+      }
+    }
+  }
+}
+set leaves 0
+set lower 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_SL"} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+        && ![string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} {
+    $inst swapMaster $leaf_master
+    incr leaves
+  } elseif {[dict exists $below [$inst getName]]} {
+    $inst swapMaster $lower_master
+    incr lower
+  }
+}
+utl::report "Clock: $leaves leaf buffers to [$leaf_master getName], $lower buffers below clock gates to LVT"
+
 # Port budgets count from the mean arrival at the registers, which the
 # constraints measure once the tree is built.
 set ::clock_tree_built 1
