@@ -40,7 +40,7 @@ ECO_LIMIT   = timeout 60m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
   check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case clock-report \
-  signoff views views-case views-commit drc-windows drc-windows-case drc-whole drc-whole-case ci hold-buffers clock-tree clock-estimate power-groups measures-case FORCE
+  signoff views views-case views-commit drc-windows drc-windows-case drc-whole drc-whole-case soc-timing soc-timing-case ci hold-buffers clock-tree clock-estimate power-groups measures-case FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -359,7 +359,7 @@ cells: $(RESULTS)/1_synth.odb
 # The sessions are mostly single-threaded and get two threads.
 VIEWS_DIR    ?= $(abspath build/views)
 SIGNOFF_DIR  ?= build/signoff/konya_ddce
-VIEWS_RUN    ?= R15
+VIEWS_RUN    ?= R22
 SIGNOFF_DB    = $(abspath $(SIGNOFF_DIR))/layout/final.odb
 SIGNOFF_SPEF  = $(abspath $(SIGNOFF_DIR))/parasitics
 VIEWS_INPUTS  = $(RESULTS)/6_final.gds $(SIGNOFF_DB) $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
@@ -413,6 +413,21 @@ views-case:
 	grep -qF 'FAIL pin m_axis_tlast (output) of the netlist is not in konya_ddce.lef' $(WORK)/check_views_case.log
 	grep -qF "FAIL konya_ddce_slow.lib gives pg_pin VDD the type 'primary_ground', not primary_power" $(WORK)/check_views_case.log
 	grep -qF 'FAIL konya_ddce_fast.lib gives pin m_axis_tvalid no related_power_pin' $(WORK)/check_views_case.log
+
+# SoC-side port timing (Konya-DDCE Integration Notes, section 3.5), read
+# from a pair of timing models, views/ by default. The case must fail on
+# a fast model without the m_axis_tready pin.
+SOC_TIMING_VIEWS ?= views
+SOC_TIMING_CASE   = build/soc_timing_case
+
+soc-timing:
+	scripts/soc_timing.py 889 $(SOC_TIMING_VIEWS)/konya_ddce_slow.lib $(SOC_TIMING_VIEWS)/konya_ddce_fast.lib
+
+soc-timing-case:
+	mkdir -p $(SOC_TIMING_CASE)
+	sed '/^    pin("m_axis_tready") {$$/,/^    }$$/d' $(SOC_TIMING_VIEWS)/konya_ddce_fast.lib > $(SOC_TIMING_CASE)/konya_ddce_fast.lib
+	! scripts/soc_timing.py 889 $(SOC_TIMING_VIEWS)/konya_ddce_slow.lib $(SOC_TIMING_CASE)/konya_ddce_fast.lib > $(SOC_TIMING_CASE)/report.txt
+	grep -qF 'FAIL $(SOC_TIMING_CASE)/konya_ddce_fast.lib: no pin matches m_axis_tready' $(SOC_TIMING_CASE)/report.txt
 
 # The LEF and the timing models are committed in views/, and sign-off
 # compares them with the ones just built.

@@ -36,4 +36,5 @@ R17  60776f4       measures     +8.3        0            +6.0     0         0   
 R18  60776f4       drc-whole    +8.3        0            +6.0     0         0 (459)  11,065       whole-die stand-in passes on 1.0
 R19  60776f4       global rt    -2.1        not read     --       0         --       not kept     chains along the tree, SLVT tree
 R20  60776f4       sign-off     +17.5       0            +3.9     0         0        10,296       candidate 1e19d6b: 2,296 hold buffers
+R21  60776f4       tree stage   +11.3       not read     +9.3     --        --       not kept     lower tree levels LVT: clock -34%
 ===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================
