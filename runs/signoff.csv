@@ -1,16 +1,16 @@
 name,figure,value
 konya_ddce,bench_frame_cycles,9375
 konya_ddce,bench_latency_cycles,6377
-konya_ddce,cell_area_um2,11064.7
+konya_ddce,cell_area_um2,10197.4
 konya_ddce,core_area_um2,42411.2
 konya_ddce,die_area_um2,42898
 konya_ddce,excepted_endpoints,740
 konya_ddce,exceptions,17
-konya_ddce,hold_slack_ns,0.006036
+konya_ddce,hold_slack_ns,0.007987
 konya_ddce,max_delays_ns,16.667
 konya_ddce,period_ns,0.889
-konya_ddce,power_mw,78.432
-konya_ddce,setup_slack_ns,0.008335
+konya_ddce,power_mw,76.0432
+konya_ddce,setup_slack_ns,0.016854
 konya_ddce,synth_cells,62913
 konya_ddce,timed_endpoints,49238
-konya_ddce,wire_length_um,384737
+konya_ddce,wire_length_um,395727
