@@ -194,8 +194,8 @@ review.
 The plan of release 1.1 lowers the ``core_clk`` insertion delay and the
 number of hold buffers. It was worked through in the same way against
 release 1.0 (run R16), and the faults are given in the following table.
-The fixes stand in the plan. The tests and checks that cover them are
-planned for release 1.1 and have not been run on it yet.
+The fixes stand in the plan. What ran on release 1.1 is given after the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +282,28 @@ planned for release 1.1 and have not been run on it yet.
      - The plan asks for the cause of the optimism, and each change's
        correlation is confirmed on its own routed database.
      - ``make hold-correlation`` on the routed database of each change
+
+On release 1.1 the following ran:
+
+- D1: the recording run R22 (``--record``) on commit 27a68b5, the release
+  commit 493ed20 with its ``runs/signoff.csv`` and views, and the clean
+  ``--release`` run R23 on 493ed20, whose final database was compared
+  with R22's (run record of R23).
+- D2: the timing models of R22, read by ``make soc-timing`` into release
+  1.1's column of the Integration Notes, section 3.5; the register mean
+  fell by 55.3 ps, not the planned 107.6 ps, since the 350-ps target was
+  missed (402.3 ps, R22).
+- D3: ``make drc-whole`` on the GDS of release 1.0 (R18) and of release
+  1.1 (R22's GDS, R23 record); ``make drc-whole-case`` failed as it must
+  (R18).
+- D4: not run. Release 1.1 did not allow the delay cells: its hold repair
+  met the hold buffer target with ``BUFx2`` alone (2,435 buffers, R22),
+  and the chain check was not extended.
+- D5: the ``goals`` and ``power`` checks of R22 and ``make hold-buffers``
+  and ``make power-groups`` on R22 (cell area 10,197.4 um², logic
+  30.77 mW).
+- D6: ``make hold-correlation`` on R22, the routed database of the
+  released change (hold at the fast corner 9.29 ps after the tree and
+  14.81 ps at global route, estimates, against 2.52 ps on the extracted
+  main routing, which the route ECO took to 7.99 ps). It was not run on
+  R20, and the trials of R19 and R21 were not routed.

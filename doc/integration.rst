@@ -14,12 +14,16 @@ over a daisy-chained ring on ``ring_clk`` (10 ns). Ports, streams and
 registers are specified in the Konya-DDCE Interface, and the floorplan
 and clocking in the Konya-DDCE Specification, sections 6 and 7.
 
-The figures below come from run R15, a whole sign-off run of commit
-5c7fa20 from a clean checkout that ended with SIGNOFF PASS and every
-project script passing (run record of R15). Run R16, the release run of
-release 1.0 (commit 180c17f, with ``--release``), built the same final
-database byte for byte and gave every figure of R15 again (run record
-of R16). Each figure names the run that made it. Figures that rest on the SRAM's
+These notes are for release 1.1 (commit 493ed20). Its figures come from
+run R22, the recording run of release 1.1, whose final database the
+release run R23 built again from a clean checkout of 493ed20 (run
+records of R22 and R23). The outline, keep-out, pin map and supply
+straps of section 1 and 2.1 were read on run R15 of release 1.0; release
+1.1 keeps its floorplan, and ``make pin-map`` on R22's final database
+gave the same pins, straps and keep-out, and the floorplan and keep-out
+check passed on R22. Release 1.0's figures (runs R15 and R16, commit 180c17f) stand
+where a table gives both releases. Each figure names the run that made
+it. Figures that rest on the SRAM's
 typical-only view are estimates and are listed again in section 8.
 
 
@@ -151,19 +155,20 @@ The limit is 3% of the 0.63-V supply per rail (18.9 mV), with each SRAM
 taken at 2.5 mW. Because the drops of the macro and of the SoC grid add,
 the SoC's grid may drop only what the macro leaves, counted from its
 supply to the macro's M9 pins. The following table gives the macro's
-worst drop from the ``ir`` check of run R15 (static, with ideal supplies
+worst drop from the ``ir`` check of run R22 (static, with ideal supplies
 on the 12 M9 pin straps of each net) and the share left to the SoC. Both
 figures are estimates (section 8).
 
 =====  =====================  ==========================  =====================  ====
 Rail   Macro's worst drop     At                          Left to the SoC grid   Run
 =====  =====================  ==========================  =====================  ====
-VDD    1.285% (9.0 mV)        (108.648, 116.370) um       1.715% (10.8 mV)       R15
-VSS    1.023% (7.2 mV)        (8.532, 58.860) um          1.977% (12.5 mV)       R15
+VDD    1.062% (7.4 mV)        (235.224, 89.910) um        1.938% (12.2 mV)       R22
+VSS    0.888% (6.2 mV)        (9.504, 61.560) um          2.112% (13.3 mV)       R22
 =====  =====================  ==========================  =====================  ====
 
 Where one figure must serve both rails, the SoC grid must hold its drop
-to the macro within 1.715% (10.8 mV), the share of the worse rail (R15).
+to the macro within 1.938% (12.2 mV), the share of the worse rail (R22;
+1.715% in release 1.0, R15).
 
 
 3. Clocks, port timing and resets
@@ -190,7 +195,7 @@ Clock           ``func``     ``shift``    Source
 The clock trees of the macro are built from its clock pins. The
 following table gives the insertion delay from each clock pin to the
 registers and to the SRAM clock pins, as ``make clock-report`` gave it on
-the final database of run R15 with extracted parasitics (``core_clk``),
+the final database of run R22 with extracted parasitics (``core_clk``),
 and as the ``clocks`` check of the sign-off command gave it
 (``ring_clk``). Each arrival is midway between the early and the late
 path with 5% OCV. The SRAM arrivals are the register mean less the SRAM
@@ -199,18 +204,20 @@ lead that the report gives.
 ===========================================  ======  =======================  =======================  ====
 Sinks                                        Count   Slow corner (ps)         Fast corner (ps)         Run
 ===========================================  ======  =======================  =======================  ====
-``core_clk``, all registers, mean            11,412  457.6                    285.8                    R15
-``core_clk``, registers behind clock gates   10,331  412.3 to 505.7           256.9 to 318.8           R15
-``core_clk``, free registers                 1,081   416.5 to 461.2           265.8 to 301.8           R15
-``core_clk``, SRAM clock pins                8       267.2 to 317.4           167.9 to 201.5           R15
-SRAM lead on the register mean               8       140.2 to 190.4           84.3 to 117.9            R15
-``ring_clk``, all registers, mean                    174.8                    100.1                    R15
+``core_clk``, all registers, mean            11,412  402.3                    258.4                    R22
+``core_clk``, registers behind clock gates   10,331  361.8 to 453.6           229.1 to 297.4           R22
+``core_clk``, free registers                 1,081   344.4 to 407.3           226.7 to 266.1           R22
+``core_clk``, SRAM clock pins                8       267.4 to 283.1           161.4 to 174.2           R22
+SRAM lead on the register mean               8       119.2 to 134.9           84.1 to 96.9             R22
+``ring_clk``, all registers, mean                    159.3                    94.7                     R22
 ===========================================  ======  =======================  =======================  ====
 
-At the typical corner the register means are 347.4 ps on ``core_clk``
-and 127.1 ps on ``ring_clk`` (R15). The port registers lie within
-35.9 ps of the ``core_clk`` mean and 8.5 ps of the ``ring_clk`` mean at
-the slow corner (R15). The SoC clock tree should reach the macro's clock
+At the typical corner the register means are 309.3 ps on ``core_clk``
+and 117.7 ps on ``ring_clk`` (R22). The port registers lie within
+42.6 ps of the ``core_clk`` mean and 15.6 ps of the ``ring_clk`` mean at
+the slow corner (R22). Release 1.0's ``core_clk`` register mean was
+457.6 ps (slow) and 285.8 ps (fast), R15; section 3.5 gives what the
+change means to the SoC. The SoC clock tree should reach the macro's clock
 pin earlier than the SoC flops that talk to the macro by about the
 register mean, so that the flops at both ends of each port path see the
 edge together. The Liberty models of the macro count from the clock pins
@@ -223,8 +230,8 @@ Each port budget is the part of the clock period left outside the
 macro. It counts from the clock edge at the macro's registers, taken at
 the register whose clock arrival is nearest the mean at both corners,
 not from the edge at the clock pin. At the slow corner, for example, a
-sample must reach its pin at most about 457.6 + 355 = 813 ps after the
-``core_clk`` edge at the pin (R15). The budgets are given in the
+sample must reach its pin at most about 402.3 + 355 = 757 ps after the
+``core_clk`` edge at the pin (R22; 813 ps in release 1.0). The budgets are given in the
 following table. The part inside the macro is the period less the
 budget, and it also holds the clock uncertainty.
 
@@ -327,83 +334,101 @@ insertion delay in their arcs. The following table gives the figures
 that the SoC's clock tree and port timing rest on, in ps after the
 ``core_clk`` edge at the pin, for each release at the slow and the fast
 corner. The figures of release 1.0 were read from the committed models
-of run R16 (``konya_ddce_slow.lib`` and ``konya_ddce_fast.lib``), except
-the insertion delay, which is the register mean of section 3.2. The pin
+of run R16 (``konya_ddce_slow.lib`` and ``konya_ddce_fast.lib`` of commit
+180c17f), and those of release 1.1 from the models of run R22, committed
+in 493ed20, both by ``make soc-timing``, except the insertion delay,
+which is the register mean of ``make clock-report``. The pin
 and the edge that set each figure stand beside it. The output figures
 are for a 10-fF load, interpolated in the arc's load table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 40 30
+   :widths: 20 7 33 20 20
+
 
    * - Figure
      - Corner
      - Read as
      - Release 1.0 (R16)
+     - Release 1.1 (R22)
    * - ``core_clk`` insertion delay
      - Slow
      - Register mean of ``make clock-report`` (section 3.2)
      - 457.6
+     - 402.3
    * - ``core_clk`` insertion delay
      - Fast
      - Register mean of ``make clock-report`` (section 3.2)
      - 285.8
+     - 258.4
    * - Latest sample arrival
      - Slow
      - 889 ps less the largest ``setup_rising`` arc of the
        ``s0_axis_*`` and ``s1_axis_*`` pins
      - 1,086.2 (``s0_axis_tdata[30]``, falling)
+     - 1,021.9 (``s1_axis_tuser``, rising)
    * - Latest sample arrival
      - Fast
      - 889 ps less the largest ``setup_rising`` arc of the
        ``s0_axis_*`` and ``s1_axis_*`` pins
      - 1,051.6 (``s1_axis_tvalid``, falling)
+     - 1,000.1 (``s1_axis_tuser``, falling)
    * - Sample held until
      - Slow
      - Largest ``hold_rising`` arc of the ``s0_axis_*`` and
        ``s1_axis_*`` pins
      - 341.6 (``s0_axis_tvalid``, falling)
+     - 263.8 (``s0_axis_tuser``, falling)
    * - Sample held until
      - Fast
      - Largest ``hold_rising`` arc of the ``s0_axis_*`` and
        ``s1_axis_*`` pins
      - 227.9 (``s0_axis_tvalid``, falling)
+     - 188.1 (``s1_axis_tdata[22]``, falling)
    * - Latest ``m_axis_tready`` arrival
      - Slow
      - 889 ps less the larger ``setup_rising`` arc of ``m_axis_tready``
      - 1,001.4 (falling)
+     - 970.6 (rising)
    * - Latest ``m_axis_tready`` arrival
      - Fast
      - 889 ps less the larger ``setup_rising`` arc of ``m_axis_tready``
      - 974.1 (rising)
+     - 955.6 (rising)
    * - ``m_axis_tready`` held until
      - Slow
      - Larger ``hold_rising`` arc of ``m_axis_tready``
      - 263.6 (falling)
+     - 280.9 (falling)
    * - ``m_axis_tready`` held until
      - Fast
      - Larger ``hold_rising`` arc of ``m_axis_tready``
      - 202.1 (falling)
+     - 203.4 (falling)
    * - Earliest record output change
      - Slow
      - Smallest ``rising_edge`` arc of the ``m_axis_tdata``,
        ``m_axis_tvalid`` and ``m_axis_tlast`` pins
      - 524.0 (``m_axis_tdata[59]``, falling)
+     - 478.1 (``m_axis_tdata[39]``, falling)
    * - Earliest record output change
      - Fast
      - Smallest ``rising_edge`` arc of the ``m_axis_tdata``,
        ``m_axis_tvalid`` and ``m_axis_tlast`` pins
      - 333.5 (``m_axis_tdata[59]``, falling)
+     - 308.9 (``m_axis_tdata[14]``, falling)
    * - Latest record output change
      - Slow
      - Largest ``rising_edge`` arc of the ``m_axis_tdata``,
        ``m_axis_tvalid`` and ``m_axis_tlast`` pins
      - 619.2 (``m_axis_tvalid``, rising)
+     - 553.8 (``m_axis_tvalid``, rising)
    * - Latest record output change
      - Fast
      - Largest ``rising_edge`` arc of the ``m_axis_tdata``,
        ``m_axis_tvalid`` and ``m_axis_tlast`` pins
      - 371.9 (``m_axis_tvalid``, rising)
+     - 342.8 (``m_axis_tvalid``, rising)
 
 The figures hold no clock uncertainty, driver or wire of the SoC. The
 setup and hold arcs are scalars taken with a sharp input edge, so the
@@ -417,7 +442,8 @@ output changes 481.2 ps after the edge at the slow corner and 307.3 ps
 at the fast corner, 42.8 and 26.3 ps before the models' figures, and the
 last one settles by 650.7 and 390.9 ps, 31.5 and 19.0 ps after them.
 The SoC should hold these differences as margin for hold and setup on
-the record outputs.
+the record outputs. These differences were timed on release 1.0 alone
+and were not measured on release 1.1.
 
 The models give more room than the port budgets of section 3.3. By the
 budgets a sample must reach its pin about 457.6 + 355 = 813 ps after
@@ -427,14 +453,20 @@ have the records valid by 619.2 ps, because the macro's own part of each
 port path is shorter than its share. In the ``slack`` check of run R16
 the worst sample input, ``s0_axis_tdata[30]``, had +191.4 ps of setup
 slack in ``func`` at the slow corner. The macro is signed off against
-the budgets, and the room beyond them can change with every layout.
+the budgets, and the room beyond them can change with every layout. In
+release 1.1 the budgets give about 402.3 + 355 = 757 ps for a sample and
+402.3 + 449 = 851 ps for the records, and the models allow a sample until
+1,021.9 ps and have the records valid by 553.8 ps (R22).
 
-Release 1.1 lowers the ``core_clk`` insertion delay and is therefore an
-interface timing change. A tree balanced on the register mean of release
-1.0 brings the macro's registers earlier against the SoC's flops, so the
-SoC re-balances its tree to the new register mean and re-times the ports
-with the models of release 1.1, whose figures join the table as a column
-of their own.
+Release 1.1 lowers the ``core_clk`` register mean by 55.3 ps at the slow
+corner and 27.4 ps at the fast one, and is therefore an interface timing
+change. A SoC tree balanced on release 1.0's register mean brings the
+macro's registers that much earlier against the SoC's flops, which
+takes hold margin from the SoC's flops that capture the record outputs
+(the earliest record output change comes 45.9 ps earlier at the slow
+corner and 24.6 ps earlier at the fast one) and setup margin from the
+sample inputs. The SoC re-balances its tree to release 1.1's register
+mean and re-times every port with release 1.1's models.
 
 
 4. Configuration ring
@@ -480,24 +512,27 @@ domain. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The
 first stages of the eight synchronizers are plain flops and are on no
 chain. Every link of a chain inverts, so a bit shifted in appears at
 ``scan_out`` after as many shift cycles as the chain has flops, inverted
-when that number is odd. The chains of the final netlist of run R15, as
+when that number is odd. The chains of the final netlist of run R22, as
 ``make scan-shift`` traced them, are given in the following table.
 
 =====  ============  ==============  =====  ===============  ====
 Chain  Clock         Pins            Flops  At ``scan_out``  Run
 =====  ============  ==============  =====  ===============  ====
-0      ``core_clk``  ``scan_*[0]``   1,629  inverted         R15
-1      ``core_clk``  ``scan_*[1]``   1,630  as shifted       R15
-2      ``core_clk``  ``scan_*[2]``   1,630  as shifted       R15
-3      ``core_clk``  ``scan_*[3]``   1,630  as shifted       R15
-4      ``core_clk``  ``scan_*[4]``   1,630  as shifted       R15
-5      ``core_clk``  ``scan_*[5]``   1,630  as shifted       R15
-6      ``core_clk``  ``scan_*[6]``   1,630  as shifted       R15
-7      ``ring_clk``  ``scan_*[7]``   185    inverted         R15
+0      ``core_clk``  ``scan_*[0]``   1,629  inverted         R22
+1      ``core_clk``  ``scan_*[1]``   1,630  as shifted       R22
+2      ``core_clk``  ``scan_*[2]``   1,630  as shifted       R22
+3      ``core_clk``  ``scan_*[3]``   1,630  as shifted       R22
+4      ``core_clk``  ``scan_*[4]``   1,630  as shifted       R22
+5      ``core_clk``  ``scan_*[5]``   1,630  as shifted       R22
+6      ``core_clk``  ``scan_*[6]``   1,630  as shifted       R22
+7      ``ring_clk``  ``scan_*[7]``   185    inverted         R22
 =====  ============  ==============  =====  ===============  ====
 
-The 11,594 scan flops of run R15 are all on a chain. The chain lengths
-follow the layout and can change from run to run.
+The 11,594 scan flops of run R22 are all on a chain. Release 1.1 orders
+each chain along the clock tree once the tree is built, so the flops of
+a chain follow each other in another order than in release 1.0, while
+the chain lengths and the inverted chains stay as they were (R15). The
+chain lengths follow the layout and can change from run to run.
 
 A shift is made as follows:
 
@@ -505,7 +540,7 @@ A shift is made as follows:
    the gated branches shift too.
 2. Run ``core_clk`` and ``ring_clk`` at 4 ns (250 MHz), the ``shift``
    mode, with every scan pin within its 1.6-ns budget.
-3. Shift 1,630 cycles to load or unload every chain (R15), taking the
+3. Shift 1,630 cycles to load or unload every chain (R22), taking the
    inversion of the odd chains into account.
 4. Set ``scan_en`` back to 0 for functional operation.
 
@@ -516,17 +551,17 @@ A shift is made as follows:
 Power was taken at the typical corner in ``func`` on the testbench's
 sustained workload run, six frames back to back at one two-antenna frame
 per 9,375 cycles. The following table gives the ``power`` check of run
-R15 by group. Every figure is an estimate (section 8), and the activity
+R22 by group. Every figure is an estimate (section 8), and the activity
 comes from a simulation without cell delays, so glitch power is left out.
 
 =====================  ==========  ====
 Group                  Power (mW)  Run
 =====================  ==========  ====
-SRAMs                  45.28       R15
-Clock tree             12.08       R15
-Sequential cells       11.93       R15
-Combinational cells    9.14        R15
-Total                  78.43       R15
+SRAMs                  45.28       R22
+Clock tree             10.29       R22
+Sequential cells       11.99       R22
+Combinational cells    8.48        R22
+Total                  76.04       R22
 =====================  ==========  ====
 
 
@@ -536,34 +571,32 @@ Total                  78.43       R15
 ``make views`` builds the views given in the following table into
 ``build/views`` from the final layout as the sign-off command exports it
 and from the parasitics that it extracts. The views of the table were
-built from run R15's final layout and sign-off extraction, and their
-check passed (R15 record). The abstract LEF and the two timing models
-are also committed in ``views/``, and every sign-off run compares them
-with the ones it has just built. The committed models were rebuilt from
-R15's layout with the supply pins as ``pg_pin`` groups, and the release
-run R16 built every view again, passed the check, and found the
-committed LEF and models equal to its own (``rebuilt``, R16 record).
+built from run R22's final layout and sign-off extraction, and their
+check passed (R22 record). The abstract LEF and the two timing models
+are also committed in ``views/`` (release commit 493ed20), and every
+sign-off run compares them with the ones it has just built. The release run R23 built every view again from a clean checkout of 493ed20, passed the check, and found the committed LEF and models equal to its own (``rebuilt``, R23 record).
+Release 1.0's views came from run R15 and are those of commit 180c17f.
 
 ===============================  ================================  =============================================  ============
 View                             File                              Built from                                     Run
 ===============================  ================================  =============================================  ============
-GDS                              ``konya_ddce.gds``                Final layout with fill, SRAMs as black boxes   R15
-Abstract LEF                     ``konya_ddce.lef``                Final database: outline, signal pins, M9       R15
+GDS                              ``konya_ddce.gds``                Final layout with fill, SRAMs as black boxes   R22
+Abstract LEF                     ``konya_ddce.lef``                Final database: outline, signal pins, M9       R22
                                                                    supply pins and obstructions
-Liberty, slow corner             ``konya_ddce_slow.lib``           Final database, sign-off parasitics of the     R15
+Liberty, slow corner             ``konya_ddce_slow.lib``           Final database, sign-off parasitics of the     R22
                                                                    slow corner, ``func``
-Liberty, fast corner             ``konya_ddce_fast.lib``           Final database, sign-off parasitics of the     R15
+Liberty, fast corner             ``konya_ddce_fast.lib``           Final database, sign-off parasitics of the     R22
                                                                    fast corner, ``func``
-Netlist                          ``konya_ddce.v``                  Final database, every placed instance          R15
-Netlist, no physical-only cells  ``konya_ddce_sim.v``              Final database less tap, fill and decap cells  R15
-SPEF, slow corner                ``konya_ddce_SS.spef``            Extraction of the sign-off command             R15
-SPEF, fast corner                ``konya_ddce_FF.spef``            Extraction of the sign-off command             R15
-SDC, ``func``                    ``konya_ddce_func.sdc``           Functional constraints on the final layout,    R15
+Netlist                          ``konya_ddce.v``                  Final database, every placed instance          R22
+Netlist, no physical-only cells  ``konya_ddce_sim.v``              Final database less tap, fill and decap cells  R22
+SPEF, slow corner                ``konya_ddce_SS.spef``            Extraction of the sign-off command             R22
+SPEF, fast corner                ``konya_ddce_FF.spef``            Extraction of the sign-off command             R22
+SDC, ``func``                    ``konya_ddce_func.sdc``           Functional constraints on the final layout,    R22
                                                                    every value resolved, with the reasons for
                                                                    the exceptions
-SDC, ``shift``                   ``konya_ddce_shift.sdc``          Shift constraints, as for ``func``             R15
-Port budgets, ``func``           ``konya_ddce_func_budgets.txt``   Port delays of the plain ``func`` SDC          R15
-Port budgets, ``shift``          ``konya_ddce_shift_budgets.txt``  Port delays of the plain ``shift`` SDC         R15
+SDC, ``shift``                   ``konya_ddce_shift.sdc``          Shift constraints, as for ``func``             R22
+Port budgets, ``func``           ``konya_ddce_func_budgets.txt``   Port delays of the plain ``func`` SDC          R22
+Port budgets, ``shift``          ``konya_ddce_shift_budgets.txt``  Port delays of the plain ``shift`` SDC         R22
 ===============================  ================================  =============================================  ============
 
 The Liberty models count from the clock pins, hold the macro's clock
@@ -571,9 +604,9 @@ insertion delay in their arcs, and carry no driver, load or port budget,
 which the SoC applies itself. Their arcs through the SRAMs are estimates.
 They give VDD and VSS as ``pg_pin`` groups (primary power and primary
 ground) with a voltage map at the model's nominal voltage (0.63 V slow,
-0.77 V fast), and the macro has one of each. The signal pins of release
-1.0's models name no related supply pin; the views script names VDD and
-VSS as every signal pin's related pins from commit 1e19d6b on. The check
+0.77 V fast), and the macro has one of each. Every signal pin of release
+1.1's models names VDD and VSS as its related power and ground pins; the
+signal pins of release 1.0's models name none. The check
 of ``make views`` links each model with the abstract LEF in a top that
 holds one instance of the macro, each pin on a port of its own, and
 requires timing arcs and setup and hold checks with no warning.
@@ -594,15 +627,15 @@ table lists every figure of these notes that rests on that view.
 =========================================  ======================================  ==================================  ============
 Figure                                     Value                                   Source                              Run
 =========================================  ======================================  ==================================  ============
-Setup slack, paths into the SRAMs          +38.7 ps (slow corner)                  ``make clock-report``               R15
-Setup slack, paths out of the SRAMs        +398.7 ps (slow corner)                 ``make clock-report``               R15
-Hold slack, paths into the SRAMs           +57.2 ps (fast corner)                  ``make clock-report``               R15
-Hold slack, paths out of the SRAMs         +91.1 ps (fast corner)                  ``make clock-report``               R15
-SRAM clock lead on the register mean       140.2 to 190.4 ps (slow),               ``make clock-report``               R15
-                                           84.3 to 117.9 ps (fast)
-Power at the sustained workload            78.43 mW, of which 45.28 mW SRAMs       ``power`` check                     R15
-Static IR drop                             1.285% (VDD), 1.023% (VSS)              ``ir`` check                        R15
-Liberty arcs through the SRAMs             ``konya_ddce_slow.lib``,                ``make views``                      R15
+Setup slack, paths into the SRAMs          +30.1 ps (slow corner)                  ``make clock-report``               R22
+Setup slack, paths out of the SRAMs        +335.1 ps (slow corner)                 ``make clock-report``               R22
+Hold slack, paths into the SRAMs           +37.4 ps (fast corner)                  ``make clock-report``               R22
+Hold slack, paths out of the SRAMs         +112.7 ps (fast corner)                 ``make clock-report``               R22
+SRAM clock lead on the register mean       119.2 to 134.9 ps (slow),               ``make clock-report``               R22
+                                           84.1 to 96.9 ps (fast)
+Power at the sustained workload            76.04 mW, of which 45.28 mW SRAMs       ``power`` check                     R22
+Static IR drop                             1.062% (VDD), 0.888% (VSS)              ``ir`` check                        R22
+Liberty arcs through the SRAMs             ``konya_ddce_slow.lib``,                ``make views``                      R22
                                            ``konya_ddce_fast.lib``
 =========================================  ======================================  ==================================  ============
 
@@ -610,7 +643,7 @@ Liberty arcs through the SRAMs             ``konya_ddce_slow.lib``,             
 9. What was not checked
 =======================
 
-The following table lists what the sign-off of run R15 did not check, or
+The following table lists what the sign-off of runs R22 and R23 did not check, or
 checked only in part, and why.
 
 ====================================  =======================================================================
@@ -619,16 +652,16 @@ Item                                  What was not checked, and why
 DRC coverage                          The sign-off command's deck runs on a draw of 92 of the die's 459
                                       windows of about 10 um, and its report gives how many, not which.
                                       ``make drc-windows`` places each draw's window clips on the die.
-                                      Nine draws on the GDS of run R15 (the sign-off run's own and
-                                      ``--seed`` 1 to 8) passed, and together judged 246 of the 459
-                                      windows. The draw favours the logic band: the 213 windows never
-                                      drawn, which were not checked, are 108 that lie mostly over SRAMs,
-                                      all 27 of the keep-out, and 78 others, most along the die's edges,
-                                      west of the SRAM wall and in two bank channels (R16 record).
-                                      Markers in 17 rules that stock blocks break too (52,649 in R15)
-                                      are not judged.
+                                      On release 1.0, nine draws (R15's own and ``--seed`` 1 to 8)
+                                      passed and together judged 246 of the 459 windows; the 213 never
+                                      drawn lie mostly over SRAMs, in the keep-out and along the edges
+                                      (R16 record). On release 1.1, R22's and R23's draws passed. In
+                                      place of the command, ``make drc-whole`` runs the flow's own deck
+                                      on a clip of every window; on R22's GDS it found no marker outside the SRAM pins in a rule that is not stock, and 3,216 markers where the SRAM abstract's own M4 pins end short of its supply stripes (R23 record). It is the flow's deck, not
+                                      the command's check. Markers in the rules that stock blocks
+                                      break too (52,958 in R22) are not judged.
 LVS                                   The kit has no LVS deck. The GDS's metal and vias were traced to
-                                      the cells' pins (R15: 0 shorts, 0 of 77,150 nets open), and no
+                                      the cells' pins (R22: 0 shorts, 0 of 66,751 nets open), and no
                                       device was extracted.
 Antennas                              The kit has no antenna rules.
 SRAMs                                 They are black boxes. DRC and LVS take them as their LEF pins, and
@@ -639,10 +672,10 @@ Scan                                  The scan shift simulation is two-state and
                                       was checked with ``scan_en`` at 0 only.
 Timing models                         Their arcs through the SRAMs are estimates. They were linked in a
                                       top on OpenROAD alone (``make views``); no other SoC flow has
-                                      read them, and release 1.0's signal pins name no related supply pin.
+                                      read them.
 SoC-level timing                      No flat timing of the SoC with the macro was run. The macro was
-                                      timed alone against its port budgets, with +6.0 ps of hold at the
-                                      fast corner and +8.3 ps of setup at the slow corner (R15). The
+                                      timed alone against its port budgets, with +8.0 ps of hold at the
+                                      fast corner and +16.9 ps of setup at the slow corner (R22). The
                                       sign-off command's notes on closing report hold inside a block
                                       4 to 6 ps worse in flat timing of a top than alone; the macro's
                                       hold margin does not cover more than that.

@@ -112,7 +112,162 @@ not the sign-off command's check, and it judges neither density nor LVS,
 so the row stays open.
 
 
-2. Known weaknesses
+2. Release 1.1
+==============
+
+2.1 Contents
+------------
+
+Release 1.1 is commit 493ed20 of this repository. It rebuilds release
+1.0's layout from the same frozen RTL (commit 60776f4), the same locked
+testbench, and the same constraints, outline, keep-out and pin map, with
+a new clock tree and scan order, and commits the views of the new
+layout. Against release 1.0 it changes:
+
+- the scan order: once the clock tree is built, each domain's flops are
+  taken in the order of a walk down its tree, so that consecutive flops
+  share a leaf net wherever they can, and a branch otherwise
+  (``flow/scan_restitch.tcl``). The chains stay eight, by domain, of
+  the same lengths, none ending on a synchronizer. Chains 0 and 7 still
+  come out inverted at ``scan_out`` (Konya-DDCE Integration Notes,
+  section 5);
+- the clock tree: the tree builder builds it of SLVT BUFx12 with SLVT
+  clock gates; once it is built, the buffers below the clock gates go
+  back to LVT and the leaf buffers become LVT BUFx6f
+  (``flow/cts_post.tcl``). The levels above the gates and the delay
+  buffers that balance the branches keep SLVT;
+- the timing models: every signal pin names VDD and VSS as its related
+  power and ground pins, which the views check requires;
+- the project's scripts: the whole-die DRC stand-in (``make drc-whole``),
+  the measures of the clock tree and the hold repair (``make
+  hold-buffers``, ``clock-tree``, ``clock-estimate`` and
+  ``power-groups``) and the SoC-side port timing read from the models
+  (``make soc-timing``), each with a case that fails on a bad input.
+
+The commits after 493ed20 add the records of the runs and the
+documents' release 1.1 figures. They change no RTL, constraint, flow
+setting or committed view.
+
+2.2 Runs
+--------
+
+R22 is the recording run: commit 27a68b5, ``make signoff
+SIGNOFF_ARGS=--record`` with an empty environment and the Makefile's
+pinned threads. Its stages up to placement came from a build of the
+same stage inputs, which the Makefile's content stamps found equal. It
+passed every check but ``rebuilt``, which compared release 1.0's views
+with its own as the plan expects, and every project script. Release
+commit 493ed20 is 27a68b5 with R22's ``runs/signoff.csv`` and its LEF
+and timing models (``make views-commit``), and changes nothing that the
+build reads.
+
+R23 is the release run: a clean checkout of 493ed20 with an empty
+environment and an empty build folder, ``make signoff
+SKIP_REPORT_METRICS=1 SIGNOFF_ARGS=--release``, from 19:55 to 21:25 (90 minutes), make's exit status 0. Its verdict
+line:
+
+::
+
+    SIGNOFF PASS konya_ddce: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` found the committed LEF and timing models equal to the ones
+just built, ``record`` found all 17 figures equal to the committed
+``runs/signoff.csv``, and ``lock`` found the project's locked files equal
+to the lock. Every project script passed: the views check and its case,
+scan shift through the eight chains (11,594 flops) and its broken-link
+case, the four-state run, the floorplan, keep-out and chain check, the
+SLVT share (8.01%) and the clock report. R23's final database
+(``6_final.odb``) equals R22's byte for byte, as do its databases after
+placement, the tree, global route and routing, and its final netlist;
+the two GDS files differ only in their dates, and ``strmcmp`` found
+their layouts equal (run record of R23).
+
+2.3 Figures before and after
+----------------------------
+
+Each figure of release 1.0 is from R16, each of release 1.1 from R22,
+which R23 repeated (section 2.2). Hold buffers, power groups and the
+tree's figures come from ``make hold-buffers``, ``power-groups`` and
+``clock-tree`` on each run's final database and sign-off folder.
+
+=========================================  ====================  ====================  ==========
+Figure                                     Release 1.0 (R16)     Release 1.1 (R22)     Target
+=========================================  ====================  ====================  ==========
+Hold buffers in the final netlist          12,830                2,435                 5,700
+Standard-cell area                         11,064.7 um²          10,197.4 um²          10,650 um²
+Logic power, workload, TT (estimate)       33.15 mW              30.77 mW              32.0 mW
+Clock group of that power                  12.08 mW              10.29 mW              --
+``core_clk`` register mean, SS / FF        457.6 / 285.8 ps      402.3 / 258.4 ps      350 ps (SS)
+Register arrival spread, SS                93.4 ps               109.2 ps              60 ps
+SRAM clock lead, FF (estimate)             84.3 to 117.9 ps      84.1 to 96.9 ps       60 ps
+Setup slack, SS, both modes                +8.3 ps               +16.9 ps              0
+Hold slack, FF / SS / TT                   +6.0 / +9.4 / +9.0    +8.0 / +33.8 / +17.6  0
+Power at the workload (estimate)           78.43 mW              76.04 mW              --
+Clock slew, TT                             47.0 ps               57.1 ps               60 ps
+Port skew, ``core_clk``, SS                35.9 ps               42.6 ps               44.45 ps
+Static IR drop, VDD / VSS (estimate)       1.29% / 1.02%         1.06% / 0.89%         3%
+Placed cells                               76,935                66,532                --
+SLVT share                                 6.36%                 8.01%                 35%
+=========================================  ====================  ====================  ==========
+
+Three targets of release 1.1 are met: hold buffers, area and logic
+power. Two are missed and stand in ``signoff/pending`` with their
+attempts: the register mean (402.3 ps against 350 ps; the best whole run,
+R20, gave 396.2 ps with an SLVT tree that cost 1.8 mW over release 1.0)
+and the arrival spread (109.2 ps against 60 ps, wider than release
+1.0's). What holds both is the tree's depth of 11 to 15 cells and the
+coarse balance of 241 gated branches against the free ones (R17, R22).
+
+2.4 SoC-side timing change
+--------------------------
+
+Release 1.1 is an interface timing change. Its ``core_clk`` register
+mean is 55.3 ps lower at the slow corner and 27.4 ps lower at the fast
+one, and the models' arcs move with it (Konya-DDCE Integration Notes,
+section 3.5, ``make soc-timing``):
+
+=================================  ==========  ==========  ==========  ==========
+Figure (ps after the edge at pin)  1.0 slow    1.1 slow    1.0 fast    1.1 fast
+=================================  ==========  ==========  ==========  ==========
+Register mean                      457.6       402.3       285.8       258.4
+Latest sample arrival              1,086.2     1,021.9     1,051.6     1,000.1
+Sample held until                  341.6       263.8       227.9       188.1
+Earliest record output change      524.0       478.1       333.5       308.9
+Latest record output change        619.2       553.8       371.9       342.8
+=================================  ==========  ==========  ==========  ==========
+
+A SoC tree balanced to release 1.0's register mean brings the macro's
+registers 55 ps earlier than its own flops at the slow corner, which
+takes hold margin from the SoC's flops on the record outputs and setup
+margin from the sample inputs. The SoC re-balances its tree to release
+1.1's register mean and re-times the ports with release 1.1's models.
+By the port budgets a sample must now reach its pin about 402 + 355 =
+757 ps after the edge at the pin (813 ps in 1.0), and the records are
+valid by about 402 + 449 = 851 ps (907 ps in 1.0), at the slow corner.
+
+2.5 Open at release
+-------------------
+
+- DRC on the whole die, as for release 1.0 (section 1.4): the sign-off
+  command judged 92 of the 459 windows in R22 and R23. ``make
+  drc-whole`` ran the flow's deck on a clip of each of the 459 windows
+  of R22's GDS, with the SRAMs drawn as their LEF pins: no marker
+  outside the SRAM pins in a rule that the command does not count as
+  stock, and 3,216 markers inside the SRAM pins (1,072 M4.S.2 and 2,144
+  M4.S.3, where the abstract's own M4 pins end short of its supply
+  stripes), as on release 1.0 (R23 record). The stand-in is the flow's
+  deck and not the sign-off command's check, and judges neither density
+  nor LVS, so the row ``drc-window-coverage`` stays open.
+- The register mean and the spread miss their targets (section 2.3).
+- Clock slew at TT (57.1 ps) and port skew at SS (42.6 ps) pass with 2.9
+  and 1.9 ps to spare, against 13.0 and 8.6 ps in release 1.0.
+- The free registers kept R20's arrivals to 0.1 ps after the lower
+  levels went to LVT; why was not traced (R22 record).
+- The route ECO's retry on a pin without access point (DRT-1231) is not
+  in the flow (R20 record); R22's ECO did not meet that error.
+
+
+3. Known weaknesses
 ===================
 
 The following weaknesses were found by probes, mutants and reading of the
@@ -162,7 +317,7 @@ design and its flow. None of them fails a check of the sign-off.
   top of the netlist alone), 9,836 of them on scan links, 9,630 on links
   whose flops hang on different branches of the tree (R17). They cost
   about 8% of the standard-cell area. Release 1.1 orders the chains
-  along the tree to remove most of them.
+  along the tree and holds 2,435 (R22), 423 of them on scan links.
 - The timing models hold one clock-to-output arc per output, from the
   late path of their corner, so the earliest output change that they
   give is 42.8 ps (slow) and 26.3 ps (fast) later than the layout's, which
@@ -177,16 +332,19 @@ design and its flow. None of them fails a check of the sign-off.
 - The SRAM clock pins lead the register mean by up to 118 ps at the fast
   corner and 190 ps at the slow one (R15, routed), more than the 60 ps
   needed, which is taken from the setup of the SRAM inputs (+38.7 ps
-  left at the slow corner in R15, an estimate).
+  left at the slow corner in R15, an estimate). In release 1.1 they lead
+  by up to 96.9 and 134.9 ps, and the SRAM inputs keep +30.1 ps (R22,
+  an estimate).
 - The scan shift simulation is two-state and zero-delay: it does not show
   shift-mode timing, and runs both clocks in phase.
-- Hold slack after extraction is +6.0 ps at the fast corner (R15). The
+- Hold slack after extraction is +6.0 ps at the fast corner (R15; +8.0 ps
+  in release 1.1, R22). The
   route ECO repairs to 8 ps on the extracted main routing, but its
   rerouting took the worst endpoint from 9.6 to 6.0 ps without a change
   to its cells, and the cause was not traced (R15 record). The estimates
   before routing run up to 16 ps optimistic, so a layout change can
   bring a miss back, which the ECO's extraction then shows and repairs.
 - The timing models were linked in a top on OpenROAD alone (``make
-  views``). No other SoC flow has read them, and the signal pins of
-  release 1.0's models name no related supply pin (the views script
-  names VDD and VSS from commit 1e19d6b on).
+  views``). No other SoC flow has read them. The signal pins of release
+  1.0's models name no related supply pin; release 1.1's name VDD and
+  VSS.

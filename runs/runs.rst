@@ -10,7 +10,7 @@ slack is at the slow corner in the functional mode (ideal clocks before
 the tree), hold is at the fast corner once the tree is built, and the area
 is the standard-cell area. From R11 on, WNS and hold are the sign-off
 command's, on extracted parasitics, hold being the worst over all corners
-(the slow corner in R12 and R13, the fast one in R14 to R16), and DRC
+(the slow corner in R12 and R13, the fast one from R14 on), and DRC
 counts the deck's markers in judged rules (R11: M6.W.2 195, V7.M7.EN.1 73,
 on 92 of 459 windows); the router itself ended with none in both runs.
 
@@ -37,4 +37,6 @@ R18  60776f4       drc-whole    +8.3        0            +6.0     0         0 (4
 R19  60776f4       global rt    -2.1        not read     --       0         --       not kept     chains along the tree, SLVT tree
 R20  60776f4       sign-off     +17.5       0            +3.9     0         0        10,296       candidate 1e19d6b: 2,296 hold buffers
 R21  60776f4       tree stage   +11.3       not read     +9.3     --        --       not kept     lower tree levels LVT: clock -34%
+R22  60776f4       sign-off     +16.9       0            +8.0     0         0        10,197       release 1.1 record (27a68b5)
+R23  60776f4       sign-off     +16.9       0            +8.0     0         0        10,197       release 1.1, --release PASS (493ed20)
 ===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================
