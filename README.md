@@ -180,7 +180,7 @@ The project needs these tools on the machine:
   models), Python 3, and a Python with the `klayout` module and NumPy for the
   layout picture.
 
-A clean checkout ran `.ci/run` to the end in 13 minutes (791 s) on 8 threads with an empty home folder and the lock beside it (commit 145bba3, whose test command and the files that it reads are those of the release).
+A clean checkout ran `.ci/run` to the end in 12 minutes (711 s) on 8 threads with an empty home folder and the lock beside it (commit 2d6ed1a, the parent of the commit that adds this line).
 
 ## Documents
 
