@@ -40,7 +40,7 @@ ECO_LIMIT   = timeout 60m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
   check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case clock-report \
-  signoff views views-case views-commit drc-windows drc-windows-case drc-whole drc-whole-case soc-timing soc-timing-case ci hold-buffers clock-tree clock-estimate power-groups measures-case FORCE
+  signoff views views-case views-commit eco-sources eco-synth eco-change drc-windows drc-windows-case drc-whole drc-whole-case soc-timing soc-timing-case ci hold-buffers clock-tree clock-estimate power-groups measures-case FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -508,6 +508,63 @@ drc-whole-case:
 	grep -qF 'FAIL M3.S.1 at (130.046, 14.500) in window (13, 1), never judged, keep-out' $(DRC_WHOLE_CASE).log
 	grep -qF 'FAIL M5.S.1 at (40.032, 118.500) in window (4, 12), never judged, over SRAMs' $(DRC_WHOLE_CASE).log
 	grep -qE 'DRC WHOLE-DIE FAILED: [0-9]+ markers in [0-9]+ rules that are not stock' $(DRC_WHOLE_CASE)/report.txt
+
+# ----------------------------------------------------------------------
+# Release 1.2 functional ECO
+# ----------------------------------------------------------------------
+
+ECO         = build/eco
+ECO_SRC     = $(ECO)/src
+ECO_WORK    = $(ECO)/flow
+ECO_RESULTS = $(ECO_WORK)/results/asap7/konya_ddce/base
+ECO_LOGS    = $(ECO_WORK)/logs/asap7/konya_ddce/base
+ECO_CONFIG  = signoff/konya_ddce_eco.toml
+ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch
+
+# Copies of the frozen RTL, bench and model with the ECO's patches. A file
+# of the copy is rewritten only when its content changes.
+eco-sources: FORCE
+	rm -rf $(ECO)/src.new
+	mkdir -p $(ECO)/src.new $(ECO_SRC)
+	cp -r rtl tb model $(ECO)/src.new/
+	for patch in $(wildcard $(ECO_PATCHES)); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(ECO)/src.new < $$patch || exit 1; \
+	done
+	rsync -rc --delete $(ECO)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO)/src.new
+
+# The patched RTL through the frozen synthesis, for equiv.
+ECO_SYNTH = $(ECO_RESULTS)/1_2_yosys.v
+eco-synth: eco-sources
+	$(MAKE) synth WORK=$(ECO_WORK) VERILOG_FILES="$(addprefix $(abspath $(ECO_SRC))/,$(RTL_FILES))"
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(ECO_WORK)) \
+  NUM_CORES=$(1) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# Release 1.1's final netlist, as text for eco/eco_diff.py.
+$(ECO)/stamps/dump: $(RESULTS)/6_final.odb FORCE
+	@scripts/stamp.sh $@ $(RESULTS)/6_final.odb eco/netlist_dump.tcl
+
+$(ECO)/start_netlist.txt: $(ECO)/stamps/dump
+	$(STAGE_LIMIT) $(call ECO_ORFS,2) run RUN_SCRIPT=$(CURDIR)/eco/netlist_dump.tcl RUN_LOG_NAME_STEM=eco_dump \
+	  ECO_DUMP_DB=$(abspath $(RESULTS)/6_final.odb) ECO_DUMP=$(abspath $@)
+
+# The gate change, counted before any layout work.
+KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+$(ECO)/stamps/change: $(ECO)/start_netlist.txt eco-synth FORCE
+	@scripts/stamp.sh $@ $(ECO)/start_netlist.txt $(ECO_SYNTH) eco/eco_diff.py
+
+$(ECO)/change.txt: $(ECO)/stamps/change
+	$(STAGE_LIMIT) python3 eco/eco_diff.py --lib $(KIT_LIB) --start $(ECO)/start_netlist.txt --target $(ECO_SYNTH) \
+	  --module ddce_sequencer --top konya_ddce --instance u_sequencer --prefix u_sequencer/ \
+	  --change $@.new --report $(ECO)/change_report.txt
+	mv $@.new $@
+
+eco-change: $(ECO)/change.txt
 
 # ----------------------------------------------------------------------
 # Continuous integration
