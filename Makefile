@@ -40,7 +40,7 @@ ECO_LIMIT   = timeout 60m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
   check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case clock-report \
-  signoff views views-case views-commit eco-sources eco-synth eco-change drc-windows drc-windows-case drc-whole drc-whole-case soc-timing soc-timing-case ci hold-buffers clock-tree clock-estimate power-groups measures-case FORCE
+  signoff views views-case views-commit eco-sources eco-synth eco-change eco-model eco-unit drc-windows drc-windows-case drc-whole drc-whole-case soc-timing soc-timing-case ci hold-buffers clock-tree clock-estimate power-groups measures-case FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -533,6 +533,21 @@ eco-sources: FORCE
 	rsync -rc --delete $(ECO)/src.new/ $(ECO_SRC)/
 	rm -rf $(ECO)/src.new
 
+# The model's tests and the sequencer's unit test on the patched copies.
+# The unit test's patch applies to a copy of its folder.
+ECO_UNIT = $(ECO)/unit
+
+eco-model: eco-sources
+	python3 -m unittest discover -s $(ECO_SRC)/model
+
+eco-unit: eco-sources
+	rm -rf $(ECO_UNIT)
+	mkdir -p $(ECO_UNIT)/tests/unit
+	cp -r tests/unit/control $(ECO_UNIT)/tests/unit/
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_UNIT) < eco/unit.patch
+	ln -s $(CURDIR)/scripts $(CURDIR)/tb $(ECO_UNIT)/
+	RTL_DIR=$(abspath $(ECO_SRC))/rtl BUILD_DIR=$(abspath $(ECO_UNIT))/build sh $(ECO_UNIT)/tests/unit/control/run.sh
+
 # The patched RTL through the frozen synthesis, for equiv.
 ECO_SYNTH = $(ECO_RESULTS)/1_2_yosys.v
 eco-synth: eco-sources
@@ -574,6 +589,9 @@ eco-change: $(ECO)/change.txt
 # nothing, so CI leaves them out.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/signoff -j $(NUM_CORES)
+	$(MAKE) eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/ci/signoff_eco -j $(NUM_CORES)
+	$(MAKE) eco-model eco-unit
 	python3 -m unittest discover -s model
 	scripts/unit_tests.sh build/ci/unit
 	$(MAKE) place SKIP_REPORT_METRICS=1

@@ -339,11 +339,24 @@ from the ring (section 8).
 8. Concurrent requests
 ======================
 
-Where two requests can meet on one address or resource, the outcome, or
-the fact that the order is free, is given in the following table. The
-pairing window of the two antennas is 16 cycles. The ``tuser`` of one
+The pairing window of the two antennas is 16 cycles. The ``tuser`` of one
 antenna pairs with the other's if it arrives 0 to 16 cycles later,
 measured at the pins.
+
+A pair's bank set is chosen at its first ``tuser``. A bank set is held
+from the opening that takes it until the engine frees it or its frame is
+dropped. At an opening, a bank set freed in the same cycle counts as free.
+This is the bank set of the pending pair that the opening closes, unless
+that pair was an overrun, and that of a frame dropped as incomplete in
+that cycle. The opening takes the bank set of the next parity if it is
+free, and otherwise the other one if that is free. Only when both are
+held is the opening an overrun. After an accepted pair, the next parity
+is the one that the pair did not take. Release 1.1 judged an opening on
+the next parity alone, which only an incomplete drop on that parity
+could free in the same cycle.
+
+Where two requests can meet on one address or resource, the outcome, or
+the fact that the order is free, is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -352,9 +365,12 @@ measured at the pins.
    * - Case
      - Outcome
    * - Copy of a committed set and a frame opening in the same cycle
-     - The opening takes the active set as it was before the copy edge.
-       The new set applies from the next opening. Both antennas of a pair
-       use the set taken at the pair's first ``tuser``.
+     - The opening takes the active set as it was before the copy edge,
+       and the set is stored with the bank set that the pair takes. The
+       new set applies from the next opening. Both antennas of a pair use
+       the set taken at the pair's first ``tuser``. A pair opened by a
+       second ``tuser`` on the opening antenna of a pending pair takes the
+       set active at that second ``tuser``.
    * - ``COMMIT`` written while a commit is pending
      - One commit results. The committed set is the staging set at the
        edge where the crossing offers it.
@@ -367,14 +383,18 @@ measured at the pins.
        waits for the next commit.
    * - Capture and engine on one bank set
      - They never meet. The capture writes the parity being captured and
-       the engine reads the other. An opening on a parity still held by
-       the engine is an overrun.
-   * - Overrun (frame ``f + 2`` opens while frame ``f`` holds the parity)
+       the engine reads the other. An opening never takes a bank set that
+       the engine holds, which stays held up to and including the cycle
+       in which the engine frees it.
+   * - Overrun (an opening while both bank sets are held, as frame
+       ``f + 2`` while frame ``f`` holds its bank set)
      - The pair is dropped whole for both antennas: nothing is written, no
-       records are sent, ``OVERRUN_COUNT`` advances once, and the parity
-       is not advanced. The other antenna's ``tuser`` within the pairing
-       window belongs to the dropped pair. The frame in progress is not
-       disturbed.
+       records are sent, ``OVERRUN_COUNT`` advances once, and the next
+       parity is not advanced. The other antenna's ``tuser`` within the
+       pairing window belongs to the dropped pair. The frame in progress
+       is not disturbed. Release 1.1 also dropped an opening whose next
+       parity was held although the other bank set was freed in the same
+       cycle.
    * - Both antennas' ``tuser`` within 0 to 16 cycles, either first
      - One frame. Each antenna switches its counters, parity and window
        start on its own ``tuser``, so the later antenna's last samples of
@@ -391,22 +411,53 @@ measured at the pins.
        the other antenna's
      - The pending pair is closed as unpaired and ``MISALIGN_COUNT``
        advances once. Its capture is stopped and, unless it was an
-       overrun, its parity is freed. The second ``tuser`` opens a new pair
-       as usual. A closed pair, unlike one that times out, does not give
-       its parity back to the next pair, so after an accepted pair the new
-       one takes the other parity and is an overrun if that parity is
-       held. A ``tuser`` of the other antenna in the same cycle pairs with
-       the new one.
+       overrun, its bank set is freed in that cycle. The second ``tuser``
+       opens a new pair. A closed pair, unlike one that times out, does
+       not give its parity back, so the new pair takes the other parity
+       if that bank set is free. If it is held, the new pair takes the
+       bank set just freed and is not an overrun. A ``tuser`` of the
+       other antenna in the same cycle pairs with the new one.
+       Release 1.1 gave the new pair the other parity alone, so it was
+       dropped as an overrun while the engine held that parity.
+   * - A further second ``tuser`` on the opening antenna of that new pair
+     - Each second ``tuser`` closes the pair before it, advances
+       ``MISALIGN_COUNT`` once and frees the bank set that the pair took,
+       so the next new pair takes that bank set again while the engine
+       holds the other.
+   * - A second ``tuser`` on the opening antenna of a pair dropped as an
+       overrun
+     - Nothing is freed, because the dropped pair holds no bank set. The
+       new pair is an overrun again if both bank sets are still held, and
+       ``OVERRUN_COUNT`` and ``MISALIGN_COUNT`` each advance once.
    * - One antenna sends no frame
      - The other antenna's ``tuser`` times out as above. The engine does not
        wait for the missing window, and later frames are processed
        normally.
    * - ``tuser`` on an antenna before its previous frame's 2,048 window
        samples are written
-     - The previous frame is dropped, ``INCOMPLETE_COUNT`` advances and
-       its parity is freed in the same cycle. The new ``tuser`` opens or
-       pairs as usual. A pair that opens in that cycle on the freed parity
-       takes it and is not an overrun.
+     - The previous frame is dropped, its capture on the other antenna is
+       stopped, ``INCOMPLETE_COUNT`` advances and its bank set is freed in
+       the same cycle. The new ``tuser`` opens or pairs as usual. A pair
+       that opens in that cycle takes the freed bank set if the bank set
+       of the next parity is held, as when an antenna restarts after its
+       partner's ``tuser`` while the engine holds the next parity. A
+       window of the dropped frame that was complete, or that completes in
+       that cycle, does not count for the new frame. Release 1.1 let the
+       new pair take the freed bank set only when it had the next parity,
+       so after the partner's ``tuser`` the new pair was dropped as an
+       overrun while the engine held the next parity.
+   * - A second ``tuser`` that closes a pending pair, and the other
+       antenna's ``tuser`` before its previous frame's window samples are
+       written, in the same cycle
+     - Both frames are dropped and both bank sets are freed in that
+       cycle. ``MISALIGN_COUNT`` and ``INCOMPLETE_COUNT`` each advance once,
+       and the two ``tuser`` open one new pair on the next parity. If the
+       closed pair was an overrun, only the incomplete frame's bank set is
+       freed, and the new pair takes it.
+   * - Frame on a bank set taken again, and the frame queue
+     - The frame is ready when both of its own windows are complete, and
+       is queued behind the frame that holds the other bank set. The
+       engine takes it with the constants stored for its bank set.
    * - ``tuser`` while the core holds no valid constants
      - Ignored and not counted. That antenna's samples are ignored until
        its next accepted ``tuser``.

@@ -274,22 +274,27 @@ Each processed frame gives exactly eight records: antenna 0's slots 0 to
 -----------------
 
 A frame opens when a ``tuser`` arrives on either antenna with no pair
-pending. At that moment the sequencer takes, for both antennas, the
-frame's parity, its constants and the overrun decision:
+pending, or on the antenna that opened the pending pair. At that moment
+the sequencer takes, for both antennas, the frame's parity, its
+constants and the overrun decision:
 
-* The parity is the one after that of the last accepted pair. The first
-  pair after a core reset takes parity 0, and a pair dropped by an
+* The next parity is the one that the last accepted pair did not take.
+  It is 0 for the first pair after a core reset, and a pair dropped by an
   overrun does not advance it. A pair that times out gives its parity
   back, so the next pair takes it again. A pair closed by a second
-  ``tuser`` on its opening antenna does not, so the new pair takes the
-  other parity.
+  ``tuser`` on its opening antenna does not.
+* The pair takes the bank set of the next parity if it is free, and
+  otherwise the bank set of the other parity if that one is free. A bank
+  set freed in the same cycle, by the pair that the ``tuser`` closes or by
+  a frame dropped as incomplete, counts as free. If both bank sets are
+  held, the pair is dropped as an overrun. Release 1.1 took the next
+  parity alone, so a pair was dropped as an overrun while the engine held
+  that parity, although the other bank set had just been freed.
 * The core's active constant set (window start, threshold factor and
-  pilot scale) is copied into the register set of that parity and stays
-  with the frame to its last record. The pilot scale and the record
+  pilot scale) is copied into the register set of the parity taken and
+  stays with the frame to its last record. The pilot scale and the record
   fields travel with each path to the gain stage, and a later frame
   opening cannot change them.
-* If the parity's bank set is not free, the pair is dropped as an
-  overrun.
 
 Each antenna switches its own counters, parity and window start on its
 own ``tuser``. Samples of the previous frame still arriving on the later

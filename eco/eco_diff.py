@@ -16,6 +16,7 @@ import glob
 import gzip
 import random
 import re
+import resource
 import sys
 
 # ======================================================================
@@ -654,6 +655,7 @@ class Patch:
         self.start = start
         self.seed = seed
         self.added = []
+        self.cells_made = 0
         self.new_nets = []
         self.pool_nets = {}
         self.target_eval, _ = design.evaluators(seed, start)
@@ -753,7 +755,7 @@ class Patch:
         return 1 + sum(self.cost(o) for o in entry[2].values() if o in [e[0] for e in POOL])
 
     # Substitution search
-    def search(self, values):
+    def search(self, values, order_key):
         evaluator = self.start_eval
         order = []
         index = {}
@@ -881,7 +883,7 @@ class Patch:
                     continue
                 result = score(propagate({net: value}, None))
                 if result and result[0] > 0:
-                    key = (result[0], result[1], -cost, 1)
+                    key = order_key(result[0], result[1], cost, 1)
                     if best is None or key > best[0]:
                         best = (key, ("net", net, name))
             for net, numbers in sink_nets.items():
@@ -892,7 +894,7 @@ class Patch:
                     continue
                 result = score({net: value})
                 if result and result[0] > 0:
-                    key = (result[0], result[1], -cost, 1)
+                    key = order_key(result[0], result[1], cost, 1)
                     if best is None or key > best[0]:
                         best = (key, ("net", net, name))
             # Single pins
@@ -903,7 +905,7 @@ class Patch:
                         continue
                     result = score(propagate({}, (instance, pin, value)))
                     if result and result[0] > 0:
-                        key = (result[0], result[1], -cost, 0)
+                        key = order_key(result[0], result[1], cost, 0)
                         if best is None or key > best[0]:
                             best = (key, ("pin", instance, pin, name))
             for number, (label, target_net, instance, pin) in enumerate(self.points):
@@ -911,7 +913,7 @@ class Patch:
                     continue
                 result = score({}, (number, value))
                 if result and result[0] > 0:
-                    key = (result[0], result[1], -cost, 0)
+                    key = order_key(result[0], result[1], cost, 0)
                     if best is None or key > best[0]:
                         best = (key, ("pin", instance, pin, name))
         return best
@@ -936,7 +938,8 @@ class Patch:
         return name
 
     def new_cell(self, master, pins):
-        name = f"{self.design.prefix}eco_cell_{len(self.added)}"
+        name = f"{self.design.prefix}eco_cell_{self.cells_made}"
+        self.cells_made += 1
         self.added.append(name)
         self.start.instances[name] = (master, pins)
         return name
@@ -964,6 +967,14 @@ class Patch:
                     self.added.remove(name)
                 else:
                     removed.append(name)
+
+
+# Orders of the candidate substitutions, of which the smallest result is
+# kept. A cheapest-first order ran for half an hour past 20 GB on the tree
+# stage's netlist without converging, so only the nearest step is taken.
+STRATEGIES = [
+    ("nearest", lambda gain, fixed, cost, whole: (gain, fixed, -cost, whole)),
+]
 
 
 # ======================================================================
@@ -1009,6 +1020,9 @@ def write_change(path, original, patched, added, new_nets):
 
 
 def main():
+    # The flow's router needs most of the machine, so a search that runs
+    # away fails here instead of taking memory from it.
+    resource.setrlimit(resource.RLIMIT_AS, (6 << 30, 6 << 30))
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib", required=True)
     parser.add_argument("--start", required=True)
@@ -1022,36 +1036,44 @@ def main():
     args = parser.parse_args()
 
     design = Design(args)
-    start = copy_netlist(design.start)
-    patch = Patch(design, start, seed=1)
-    report = []
-    first = patch.differing()
-    report.append(f"compared points: {len(design.sinks(start))}, differing before the change: {len(first)}")
+    results = []
+    for strategy, order_key in STRATEGIES:
+        start = copy_netlist(design.start)
+        patch = Patch(design, start, seed=1)
+        report = [f"strategy: {strategy}"]
+        first = patch.differing()
+        values, found = patch.pool()
+        for step in range(200):
+            if not patch.differing():
+                break
+            best = patch.search(values, order_key)
+            if best is None:
+                left = ", ".join(label for label, _, _, _ in patch.differing())
+                sys.exit(f"eco_diff: no substitution brings these points nearer: {left}")
+            key, action = best
+            report.append(f"step {step + 1}: {' '.join(action[1:])}")
+            print(report[-1], flush=True)
+            patch.apply(action, found)
+            values, found = patch.pool()
+        else:
+            sys.exit("eco_diff: the change did not converge in 200 steps")
+        removed_cells = patch.remove_dead(design.start.loads)
+        patch.refresh()
+        if patch.differing():
+            sys.exit("eco_diff: points differ after the dead gates were removed")
+        size = (len(patch.added) + len(removed_cells), len(report))
+        print(f"strategy {strategy}: {len(patch.added)} cells added, {len(removed_cells)} removed", flush=True)
+        results.append((size, strategy, start, patch, report, removed_cells, first, found))
+
+    size, strategy, start, patch, steps, removed_cells, first, found = min(results, key=lambda r: r[0])
+    report = [f"compared points: {len(design.sinks(start))}, differing before the change: {len(first)}"]
     for label, _, _, _ in first:
         report.append(f"  differs: {label}")
-
-    values, found = patch.pool()
     for name in sorted(found):
         report.append(f"  {name} is carried by {found[name][0]}")
-    for step in range(200):
-        if not patch.differing():
-            break
-        best = patch.search(values)
-        if best is None:
-            left = ", ".join(label for label, _, _, _ in patch.differing())
-            sys.exit(f"eco_diff: no substitution brings these points nearer: {left}")
-        (gain, fixed, cost, _), action = best
-        report.append(f"step {step + 1}: {' '.join(action[1:])} ({fixed} points fixed, {-cost} new cells)")
-        print(report[-1], flush=True)
-        patch.apply(action, found)
-        values, found = patch.pool()
-    else:
-        sys.exit("eco_diff: the change did not converge in 200 steps")
-
-    removed_cells = patch.remove_dead(design.start.loads)
-    patch.refresh()
-    if patch.differing():
-        sys.exit("eco_diff: points differ after the dead gates were removed")
+    for other in results:
+        report.append(f"strategy {other[1]}: {len(other[3].added)} cells added, {len(other[5])} removed")
+    report += steps
 
     # Fresh patterns, so that a match that rests on the first draw's
     # don't-care set alone fails here.
