@@ -40,7 +40,7 @@ ECO_LIMIT   = timeout 60m
 
 .PHONY: all synth floorplan global-place place cts global-route route final gds early check-floorplan \
   check-floorplan-case check-floorplan-chain-case check-vt check-final cells unit four-state scan-shift scan-shift-case clock-report \
-  signoff views views-case views-commit eco-sources eco-synth eco-change eco-model eco-unit drc-windows drc-windows-case drc-whole drc-whole-case soc-timing soc-timing-case ci hold-buffers clock-tree clock-estimate power-groups measures-case FORCE
+  signoff views views-case views-commit eco-sources eco-synth eco-change eco-model eco-unit eco-final eco-gds eco-signoff eco-views-commit drc-windows drc-windows-case drc-whole drc-whole-case soc-timing soc-timing-case ci hold-buffers clock-tree clock-estimate power-groups measures-case FORCE
 all: place
 
 # ----------------------------------------------------------------------
@@ -581,6 +581,31 @@ $(ECO)/change.txt: $(ECO)/stamps/change
 
 eco-change: $(ECO)/change.txt
 
+ifneq ($(WORK),$(ECO_WORK))
+# The change on release 1.1's final database: placement of the new cells
+# with every start cell held, repair of the new cells alone, and routing of
+# the nets that changed (eco/eco_apply.tcl). The frozen flow's last steps
+# then give the final database and the GDS.
+$(ECO)/stamps/apply: $(ECO)/change.txt FORCE
+	@scripts/stamp.sh $@ $(ECO)/change.txt $(RESULTS)/6_final.odb eco/eco_apply.tcl flow/config.mk\#Routing\ and\ finishing
+
+$(ECO_RESULTS)/5_route.odb: $(ECO)/stamps/apply
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_LIMIT) $(call ECO_ORFS,$(ROUTE_CORES)) run RUN_SCRIPT=$(CURDIR)/eco/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply \
+	  ECO_START_DB=$(abspath $(RESULTS)/6_final.odb) ECO_CHANGES=$(abspath $(ECO)/change.txt) \
+	  ECO_RESULT_DB=$(abspath $@)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(STAGE_LIMIT) $(call ECO_ORFS,$(NUM_CORES)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(STAGE_LIMIT) $(call ECO_ORFS,$(NUM_CORES)) do-gds
+
+endif
+
+eco-final: $(ECO_RESULTS)/6_final.odb
+eco-gds: $(ECO_RESULTS)/6_final.gds
+
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
@@ -622,6 +647,43 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) four-state || status=1; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) hold-buffers || status=1; \
+	$(MAKE) drc-whole DRC_THREADS=8 || status=1; \
+	$(MAKE) eco-gds || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
+
+# The same on the ECO's layout, with its own configuration, views and
+# folders. Every step reads files that eco-gds made, and starts nothing.
+ECO_SIGNOFF       = build/signoff/konya_ddce_eco
+ECO_VIEWS_SIGNOFF = build/eco/signoff_views
+ECO_VIEWS_DIR     = $(abspath $(ECO)/views)
+ECO_VIEWS_RUN    ?= R24
+ECO_FINAL_DB      = $(abspath $(ECO_RESULTS)/6_final.odb)
+
+eco-signoff:
+	test -s $(ECO_RESULTS)/6_final.gds
+	status=0; \
+	signoff run $(ECO_CONFIG) --only parasitics --out $(ECO_VIEWS_SIGNOFF) -j $(NUM_CORES) || status=1; \
+	$(MAKE) views RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) SIGNOFF_DIR=$(ECO_VIEWS_SIGNOFF) \
+	  VIEWS_RUN=$(ECO_VIEWS_RUN) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	scripts/signoff_figures.py $(ECO_SIGNOFF)/report.json || status=1; \
+	scripts/scan_shift.sh $(ECO_RESULTS)/6_final.v $(ECO)/scan_shift || status=1; \
+	RTL_DIR=$(abspath $(ECO_SRC))/rtl scripts/four_state.sh $(abspath $(ECO))/fourstate || status=1; \
+	PLACED_DB=$(ECO_FINAL_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) $(call ECO_ORFS,$(NUM_CORES)) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final || status=1; \
+	DB=$(ECO_FINAL_DB) $(call ECO_ORFS,$(NUM_CORES)) run RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl \
+	  RUN_LOG_NAME_STEM=check_vt || status=1; \
+	$(call ECO_ORFS,$(NUM_CORES)) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report || status=1; \
+	$(MAKE) hold-buffers RESULTS=$(ECO_RESULTS) WORK=$(ECO_WORK) MEASURE_SIGNOFF=$(ECO_SIGNOFF) \
+	  MEASURE_DIR=$(ECO)/measures || status=1; \
+	$(MAKE) drc-whole DRC_GDS=$(ECO_RESULTS)/6_final.gds DRC_WHOLE_DIR=$(ECO)/drc_whole DRC_RUNS=$(ECO_SIGNOFF) \
+	  DRC_THREADS=8 || status=1; \
+	exit $$status
+
+eco-views-commit:
+	mkdir -p views/eco
+	cp $(ECO_VIEWS_DIR)/konya_ddce.lef $(ECO_VIEWS_DIR)/konya_ddce_slow.lib $(ECO_VIEWS_DIR)/konya_ddce_fast.lib views/eco/
 
 FORCE:

@@ -307,3 +307,83 @@ On release 1.1 the following ran:
   14.81 ps at global route, estimates, against 2.52 ps on the extracted
   main routing, which the route ECO took to 7.99 ps). It was not run on
   R20, and the trials of R19 and R21 were not routed.
+
+
+4. Release 1.2 plan
+===================
+
+The plan of release 1.2 corrects the bank choice of a pair that opens in
+the cycle in which a bank set is freed, as a functional ECO on release
+1.1's routed database. It was worked through against release 1.1 (runs
+R22 and R23), and the faults are given in the following table. The fixes
+stand in the plan. What ran on release 1.2 is given after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The engine holds parity 1 and a pair is accepted on parity 0, so
+       the next parity is 1. Antenna 0 restarts 300 cycles later, after
+       its partner's ``tuser`` and before its window is written. The pair
+       on parity 0 is dropped as incomplete in that cycle, but the new
+       opening is judged on parity 1, which is held, so its frame is lost
+       as an overrun while bank set 0 is free. A fix of the closing second
+       ``tuser`` alone covers the rarer form of the loss, since almost
+       every restart comes after the pairing window.
+     - Serious
+     - An opening whose next parity is held takes the other bank set if
+       it is free or freed in that cycle, by a closed pair or by an
+       incomplete drop. It is an overrun only when both bank sets are
+       held. Both rows of the Interface's section 8 change.
+     - ``+test=overrun``, both episodes of its directed case
+   * - E2
+     - ``open``, ``open_parity`` and ``stop`` leave the sequencer into
+       both captures, so about 60 sequencer registers and 54 per capture
+       have a different next-state cone. Copying whole cones brings in
+       the 64 first-stage and 40 constant-set multiplexers and the row and
+       slot counters, well over 100 cells, for a change of a few gates.
+       Copying only the sequencer's cones leaves the captures with release
+       1.1's parity and fails ``equiv``.
+     - Serious
+     - The patch is the smallest gate change, found net by net on
+       function against release 1.1's netlist, and proved by ``equiv``
+       and ``rtl``. Its size is counted before any target is set.
+     - ``make eco-change`` (its report), the ``equiv`` and ``rtl`` checks
+       of the ECO's configuration
+   * - E3
+     - The bench already has twelve runs, the most that the sign-off
+       command's ``design`` check allows, so a thirteenth run for the
+       directed case fails that check in CI and at the release.
+     - Moderate
+     - The directed case joins the ``overrun`` run, which already holds
+       the engine on one bank set.
+     - The ``design`` and ``bench`` checks of both configurations in CI
+   * - E4
+     - With ``--release`` any item on the pending list fails, so a missed
+       goal of the ECO's configuration cannot stand with SIGNOFF PASS.
+       The nets that the change touches are measured by no check, so a
+       goal on them cannot be judged, and cell bounds set before the
+       difference was counted have no basis.
+     - Moderate
+     - The configuration holds only the bound that a release must meet
+       (no start cell moved). The cells added and removed and the nets
+       rerouted are given from the counted difference, and a miss stands
+       as a project row in ``signoff/pending``.
+     - The ``frozen`` and ``goals`` checks of the ECO's configuration;
+       the ECO's run record
+   * - E5
+     - ``frozen`` compares the place of every start cell. An upsized
+       start cell that legalization moves by one site fails ``placement``
+       and ``cells_moved``, and holding it locked fails legality instead.
+     - Moderate
+     - Start cells are held from sizing in the ECO's repair, so only new
+       cells are sized or buffered. A start cell that is resized or
+       removed anyway is listed under ``except`` with its reason.
+     - ``eco/eco_apply.tcl``, which fails when a start cell moves, and the
+       ``frozen`` check
