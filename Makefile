@@ -577,6 +577,9 @@ $(ECO)/change.txt: $(ECO)/stamps/change
 	$(STAGE_LIMIT) python3 eco/eco_diff.py --lib $(KIT_LIB) --start $(ECO)/start_netlist.txt --target $(ECO_SYNTH) \
 	  --module ddce_sequencer --top konya_ddce --instance u_sequencer --prefix u_sequencer/ \
 	  --change $@.new --report $(ECO)/change_report.txt
+	test "$$(sed -n 's|^remove ||p' $@.new | tr / . | sort)" = \
+	  "$$(sed -n 's|^except *= *\[\(.*\)\]|\1|p' $(ECO_CONFIG) | tr -d '" ' | tr , '\n' | sort)" \
+	  || { echo "eco-change: the cells removed differ from the except list of $(ECO_CONFIG)"; exit 1; }
 	mv $@.new $@
 
 eco-change: $(ECO)/change.txt

@@ -585,8 +585,16 @@ POOL = [
     ("take",        "INVx1_ASAP7_75t_L",   {"A": "take_n"}),
     ("overrun",     "NOR3x1_ASAP7_75t_L",  {"A": "~opening", "B": "held_n0", "C": "held_n1"}),
     ("overrun_n",   "OR3x1_ASAP7_75t_L",   {"A": "~opening", "B": "held_n0", "C": "held_n1"}),
-    ("accept",      "OA21x2_ASAP7_75t_L",  {"A1": "held_n0", "A2": "held_n1", "B": "opening"}),
-    ("accept_n",    "OAI21x1_ASAP7_75t_L", {"A1": "held_n0", "A2": "held_n1", "B": "opening"}),
+    # An opening is accepted unless both bank sets are held. The frees that
+    # can meet an opening are a closing restart and an incomplete drop, never
+    # a timeout, so the opening's own path leaves out the timeout's counter
+    # compare, which is 60 ps slower at the slow corner (R24). These gates
+    # are SLVT, as the start's gates on that path are.
+    ("busy_both",   "NOR2x1_ASAP7_75t_SL",  {"A": "~bank_busy[0]", "B": "~bank_busy[1]"}),
+    ("restart_n",   "NAND3x1_ASAP7_75t_SL", {"A": "pair_pending", "B": "restart_tuser", "C": "~pair_drop"}),
+    ("blocked_n",   "NAND3x1_ASAP7_75t_SL", {"A": "busy_both", "B": "~incomplete_drop", "C": "restart_n"}),
+    ("accept",      "AND2x2_ASAP7_75t_SL",  {"A": "opening", "B": "blocked_n"}),
+    ("accept_n",    "NAND2x1_ASAP7_75t_L", {"A": "opening", "B": "blocked_n"}),
     ("accept_p0",   "AND2x2_ASAP7_75t_L",  {"A": "accept", "B": "take_n"}),
     ("accept_p0_n", "NAND2x1_ASAP7_75t_L", {"A": "accept", "B": "take_n"}),
     ("accept_p1",   "AND2x2_ASAP7_75t_L",  {"A": "accept", "B": "take"}),
@@ -632,6 +640,10 @@ def release_signals(register, port):
     overrun = opening & held[0] & held[1]
     accept = opening & n(overrun)
     return {
+        "pair_pending": pending,
+        "pair_drop": register("pair_drop"),
+        "restart_tuser": select(antenna, taken[1], taken[0]),
+        "incomplete_drop": incomplete_drop,
         "bank_busy[0]": busy[0],
         "bank_busy[1]": busy[1],
         "dropping[0]": dropping[0],
@@ -753,6 +765,34 @@ class Patch:
             return 0
         entry = [e for e in POOL if e[0] == name][0]
         return 1 + sum(self.cost(o) for o in entry[2].values() if o in [e[0] for e in POOL])
+
+    def levels(self):
+        """Gates from a register or input to each compared point."""
+        depth = {}
+
+        def level(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in depth:
+                    stack.pop()
+                    continue
+                driver = self.start.driver.get(current)
+                if driver is None or self.design.cells[self.start.instances[driver[0]][0]].sequential:
+                    depth[current] = 0
+                    stack.pop()
+                    continue
+                master, pins = self.start.instances[driver[0]]
+                inputs = [pins[p] for p in self.design.cells[master].inputs if pins.get(p)]
+                missing = [n for n in inputs if n not in depth]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                depth[current] = 1 + max([depth[n] for n in inputs], default=0)
+                stack.pop()
+            return depth[net]
+
+        return max(level(start_net(self.start, i, p)) for _, _, i, p in self.points)
 
     # Substitution search
     def search(self, values, order_key):
@@ -883,7 +923,7 @@ class Patch:
                     continue
                 result = score(propagate({net: value}, None))
                 if result and result[0] > 0:
-                    key = order_key(result[0], result[1], cost, 1)
+                    key = order_key(result[0], result[1], cost, 1, depth.get(driver[0], 0))
                     if best is None or key > best[0]:
                         best = (key, ("net", net, name))
             for net, numbers in sink_nets.items():
@@ -894,7 +934,7 @@ class Patch:
                     continue
                 result = score({net: value})
                 if result and result[0] > 0:
-                    key = order_key(result[0], result[1], cost, 1)
+                    key = order_key(result[0], result[1], cost, 1, depth.get(driver[0], 0) + 1)
                     if best is None or key > best[0]:
                         best = (key, ("net", net, name))
             # Single pins
@@ -905,7 +945,7 @@ class Patch:
                         continue
                     result = score(propagate({}, (instance, pin, value)))
                     if result and result[0] > 0:
-                        key = order_key(result[0], result[1], cost, 0)
+                        key = order_key(result[0], result[1], cost, 0, depth[instance])
                         if best is None or key > best[0]:
                             best = (key, ("pin", instance, pin, name))
             for number, (label, target_net, instance, pin) in enumerate(self.points):
@@ -913,7 +953,7 @@ class Patch:
                     continue
                 result = score({}, (number, value))
                 if result and result[0] > 0:
-                    key = order_key(result[0], result[1], cost, 0)
+                    key = order_key(result[0], result[1], cost, 0, 1000)
                     if best is None or key > best[0]:
                         best = (key, ("pin", instance, pin, name))
         return best
@@ -944,6 +984,32 @@ class Patch:
         self.start.instances[name] = (master, pins)
         return name
 
+    def merge(self):
+        """An AOI21 of the start whose input B a new AND2 drives becomes an
+        AOI22 on the AND2's inputs, a gate level less on the path."""
+        merged = []
+        self.start.index()
+        for name in list(self.added):
+            master, pins = self.start.instances[name]
+            if not master.startswith("AND2x2_"):
+                continue
+            for gate, pin in list(self.start.loads.get(pins["Y"], [])):
+                gate_master, gate_pins = self.start.instances[gate]
+                if pin != "B" or gate in self.added or not gate_master.startswith("AOI21x1_"):
+                    continue
+                threshold = gate_master[len("AOI21x1_"):]
+                self.new_cell("AOI22x1_" + threshold, {"A1": gate_pins["A1"], "A2": gate_pins["A2"],
+                                                       "B1": pins["A"], "B2": pins["B"], "Y": gate_pins["Y"]})
+                del self.start.instances[gate]
+                merged.append(gate)
+        self.start.index()
+        for name in list(self.added):
+            if not self.start.loads.get(self.start.instances[name][1]["Y"]):
+                del self.start.instances[name]
+                self.added.remove(name)
+        self.refresh()
+        return merged
+
     def remove_dead(self, original_loads):
         removed = []
         ports = {outer for _, outer in self.design.outputs.values()}
@@ -969,11 +1035,16 @@ class Patch:
                     removed.append(name)
 
 
-# Orders of the candidate substitutions, of which the smallest result is
-# kept. A cheapest-first order ran for half an hour past 20 GB on the tree
-# stage's netlist without converging, so only the nearest step is taken.
+# Orders of the candidate substitutions: the largest step toward the target
+# first, or the steps that fix the most points, taken as near the points as
+# they can be. The change sits on the late paths of the pairing logic
+# (tuser to open to the captures' enables), so a substitution far from the
+# points puts the change's gates in series with the old cone behind it: the
+# nearest order cost 119 ps of setup at the slow corner (R24). The result
+# with the fewest levels on its deepest point is kept, then the smallest.
 STRATEGIES = [
-    ("nearest", lambda gain, fixed, cost, whole: (gain, fixed, -cost, whole)),
+    ("nearest", lambda gain, fixed, cost, whole, level: (gain, fixed, -cost, whole, level)),
+    ("latest", lambda gain, fixed, cost, whole, level: (fixed, level, gain, -cost, whole)),
 ]
 
 
@@ -1058,21 +1129,28 @@ def main():
         else:
             sys.exit("eco_diff: the change did not converge in 200 steps")
         removed_cells = patch.remove_dead(design.start.loads)
+        removed_cells += patch.merge()
         patch.refresh()
         if patch.differing():
             sys.exit("eco_diff: points differ after the dead gates were removed")
-        size = (len(patch.added) + len(removed_cells), len(report))
-        print(f"strategy {strategy}: {len(patch.added)} cells added, {len(removed_cells)} removed", flush=True)
+        deepest = patch.levels()
+        size = (deepest, len(patch.added) + len(removed_cells), len(report))
+        report.append(f"deepest point: {deepest} levels")
+        print(f"strategy {strategy}: {len(patch.added)} cells added, {len(removed_cells)} removed, "
+              f"{deepest} levels", flush=True)
         results.append((size, strategy, start, patch, report, removed_cells, first, found))
 
     size, strategy, start, patch, steps, removed_cells, first, found = min(results, key=lambda r: r[0])
-    report = [f"compared points: {len(design.sinks(start))}, differing before the change: {len(first)}"]
+    original = Patch(design, copy_netlist(design.start), seed=1)
+    report = [f"compared points: {len(design.sinks(start))}, differing before the change: {len(first)}",
+              f"deepest point before the change: {original.levels()} levels"]
     for label, _, _, _ in first:
         report.append(f"  differs: {label}")
     for name in sorted(found):
         report.append(f"  {name} is carried by {found[name][0]}")
     for other in results:
-        report.append(f"strategy {other[1]}: {len(other[3].added)} cells added, {len(other[5])} removed")
+        report.append(f"strategy {other[1]}: {len(other[3].added)} cells added, {len(other[5])} removed, "
+                      f"{other[0][0]} levels")
     report += steps
 
     # Fresh patterns, so that a match that rests on the first draw's

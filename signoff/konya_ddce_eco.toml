@@ -72,12 +72,15 @@ reason = "the status words are held while status_req is high, and the ring side 
 # Start of the ECO
 # ----------------------------------------------------------------------
 
-# The gates of the sequencer's old bank choice are removed, and their names
-# stand in the except list that the ECO writes (eco/frozen_except.toml).
+# The four start cells that the change removes (make eco-change, whose
+# rule fails when this list and the change file differ): three gates of
+# release 1.1's bank choice that nothing reads any more, and the AOI21 that
+# became an AOI22 with the new accept term.
 [frozen]
 start  = "build/flow/results/asap7/konya_ddce/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.2 changes the sequencer's bank choice as a gate-level ECO on release 1.1's routed database"
+except = ["u_sequencer._0596_", "u_sequencer._0597_", "u_sequencer._0873_", "u_sequencer._0884_"]
+reason = "release 1.2 changes the sequencer's bank choice as a gate-level ECO on release 1.1's routed database; the cells under except are removed by the change"
 
 [[goal]]
 figure = "cells_moved"
