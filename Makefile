@@ -584,7 +584,7 @@ $(ECO)/change.txt: $(ECO)/stamps/change
 
 eco-change: $(ECO)/change.txt
 
-ifneq ($(WORK),$(ECO_WORK))
+ifeq ($(filter $(ECO_WORK),$(WORK))$(filter $(ECO_RESULTS),$(RESULTS)),)
 # The change on release 1.1's final database: placement of the new cells
 # with every start cell held, repair of the new cells alone, and routing of
 # the nets that changed (eco/eco_apply.tcl). The frozen flow's last steps

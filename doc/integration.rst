@@ -468,6 +468,16 @@ corner and 24.6 ps earlier at the fast one) and setup margin from the
 sample inputs. The SoC re-balances its tree to release 1.1's register
 mean and re-times every port with release 1.1's models.
 
+Release 1.2 changes the function of the bank choice alone, as an ECO on
+release 1.1's layout that moves no start cell and leaves the clock tree
+as it is. ``make soc-timing`` on its models (``views/eco/``, run R24)
+gives every figure of the table within 0.1 ps of release 1.1's: the
+latest sample arrival 1,022.0 ps and the earliest record output change
+478.0 ps at the slow corner (1,021.9 and 478.1 ps in release 1.1), and the
+fast corner's figures differ by 0.1 ps at most too. The register mean is 402.2 ps
+(``make clock-report``). A SoC timed with release 1.1's models needs no
+change for release 1.2; the release 1.2 models are the ones to hand off.
+
 
 4. Configuration ring
 =====================

@@ -267,7 +267,127 @@ valid by about 402 + 449 = 851 ps (907 ps in 1.0), at the slow corner.
   in the flow (R20 record); R22's ECO did not meet that error.
 
 
-3. Known weaknesses
+3. Release 1.2
+==============
+
+3.1 Contents
+------------
+
+Release 1.2 corrects a function of release 1.1 as an ECO on its routed
+database. In release 1.1 a pair that opened in the cycle in which a bank
+set was freed, by a pending pair that its ``tuser`` closed or by a frame
+dropped as incomplete, was judged on the next parity alone. When the
+engine still held that parity, the pair was dropped as an overrun and its
+frame was lost although the freed bank set could take it. Release 1.2's
+opening takes the next parity if its bank set is free, and otherwise the
+other one if that is free or freed in the same cycle; only when both are
+held is it an overrun (Konya-DDCE Interface, section 8; Konya-DDCE
+Specification, section 3.1). No register, port or port timing changes.
+
+The frozen RTL, testbench, constraints and flow stay as release 1.1 has
+them, so that ``make`` still rebuilds release 1.1. Release 1.2 is the
+following on top:
+
+- ``eco/rtl.patch``, the sequencer's bank choice, and the bench, model
+  and unit-test patches (``eco/tb.patch``, ``eco/model.patch``,
+  ``eco/unit.patch``), which ``make eco-sources`` applies to copies in
+  the build folder. The directed case joins the ``overrun`` run;
+- ``make eco-synth``, the patched RTL through the frozen synthesis, which
+  the ECO's ``equiv`` check compares with the final netlist;
+- ``eco/eco_diff.py`` (``make eco-change``), which finds the gate change
+  on release 1.1's final netlist. Nets of the two netlists are matched by
+  the function of their fan-in over the registers and the sequencer's
+  inputs, and the change's own signals (the held bank sets, the bank set
+  taken, the accept term) are built as a few gates on nets of release
+  1.1 that carry the signals they need. Nets and pins of release 1.1 are
+  then moved onto them one substitution at a time, each taking the
+  compared points nearer to the patched netlist, until all 174 points
+  (the sequencer's register inputs, its clock gate and its outputs) are
+  equal on two draws of 16,384 patterns;
+- ``eco/eco_apply.tcl`` (``make eco-final``, ``eco-gds``), which applies
+  the change to release 1.1's ``6_final.odb`` with every start cell held,
+  places the new cells among fillers taken out where they must make room,
+  repairs only new cells, routes the nets that changed, and hands the
+  result to the frozen flow's finishing steps;
+- ``signoff/konya_ddce_eco.toml``, the ECO's configuration with the
+  locked limits, the patched RTL, a ``[frozen]`` table whose start is
+  release 1.1's final database (ports, pins, pin order, outline, clock
+  tree and placement kept), the goal ``cells_moved`` = 0 and its own
+  views in ``views/eco/``.
+
+3.2 The change
+--------------
+
+The difference between the two netlists was counted before any layout
+work (``make eco-change``, R24). 67 of the 174 compared points differ:
+the bank, window-complete, next-parity, pair-parity and pair-drop
+registers, the 40 constant-set registers, the overrun counter and the
+outputs ``open``, ``open_parity`` and ``stop`` to the captures. The
+change that makes them equal is the following.
+
+=====================================  ===============================================
+Figure                                 Release 1.2 (R24)
+=====================================  ===============================================
+Cells added                            11 (3 for the held bank sets and the bank set
+                                       taken, 4 for the accept term, 2 for the
+                                       constant-set enables, 1 AOI22, 1 inverter)
+Cells removed                          4, under the configuration's ``except``
+Cells resized or moved                 0
+Nets whose wires were taken off        31
+Nets rerouted (``frozen``'s figure)    64
+Fillers taken out and placed           15 and 30
+Registers added or removed             0
+Clock tree                             unchanged (``frozen``: ``clock_tree``)
+=====================================  ===============================================
+
+The first routed ECO missed setup by 118.9 ps at the slow corner. Its
+accept term was built from the held bank sets, whose frees pass the
+pairing window's counter compare, and was joined in series with the old
+cone, on the path from ``tuser`` through ``open`` to the captures'
+enables. A timeout never meets an opening, so the accept term is now
+built from the frees that can (a closing restart and an incomplete drop)
+in SLVT gates, and its AND merges with the AOI21 that it fed into one
+AOI22. Setup is then +3.9 ps at the slow corner (R24 record).
+
+3.3 Figures before and after
+----------------------------
+
+Each figure of release 1.1 is from R22, each of release 1.2 from R24, the
+ECO's first whole sign-off run (run record of R24).
+
+=========================================  ====================  ====================
+Figure                                     Release 1.1 (R22)     Release 1.2 (R24)
+=========================================  ====================  ====================
+Setup slack, SS, both modes                +16.9 ps              +3.9 ps
+Hold slack, FF / SS / TT                   +8.0 / +33.8 / +17.6  +8.0 / +33.8 / +17.6
+Standard-cell area                         10,197.4 um²          10,198.1 um²
+Power at the workload (estimate)           76.04 mW              76.04 mW
+Clock group of that power                  10.29 mW              10.29 mW
+Static IR drop, VDD (estimate)             1.06%                 1.06%
+Clock slew, TT                             57.1 ps               57.1 ps
+Port skew, ``core_clk``, SS                42.6 ps               42.6 ps
+``core_clk`` register mean, SS / FF        402.3 / 258.4 ps      402.2 / 258.3 ps
+Register arrival spread, SS                109.2 ps              109.2 ps
+Hold buffers in the final netlist          2,435                 2,435
+Placed cells                               66,532                66,539
+=========================================  ====================  ====================
+
+The SoC sees a change of function only. ``make soc-timing`` on release
+1.2's models gives every SoC-side figure of the Integration Notes,
+section 3.5, within 0.1 ps of release 1.1's.
+
+3.4 Status
+----------
+
+Release 1.2 is not yet released. R24 built release 1.1 from the frozen
+flow (its final database equal to R22's byte for byte), applied the ECO
+and ran the ECO's configuration and every project script on its layout:
+every check but ``rebuilt`` and ``record`` passed, which had no committed
+views and no ``runs/signoff.csv`` row of the ECO yet. The recording run
+and the clean release run of the release commit are still to come.
+
+
+4. Known weaknesses
 ===================
 
 The following weaknesses were found by probes, mutants and reading of the
@@ -300,10 +420,32 @@ design and its flow. None of them fails a check of the sign-off.
   reads in the ``misalign`` run. It is exact in simulation, but a change of
   the testbench's ring timing can move those reads and stop it catching
   the mutant.
-- A pair closed by a second ``tuser`` on its opening antenna frees its bank
-  set but does not give its parity back (Interface, section 8), so the
+- Release 1.1 only: a pair closed by a second ``tuser`` on its opening
+  antenna frees its bank set but does not give its parity back, so the
   next pair takes the other parity and is dropped as an overrun if that
-  bank set is still held, although the freed one could take it.
+  bank set is still held, although the freed one could take it, and a
+  restart after the partner's ``tuser`` loses its frame the same way.
+  Release 1.2 corrects both (section 3).
+- Release 1.2: mutant 101 of the control draw survives the testbench
+  (R24, ``mutants``: 19 of 20 in control, 28 of 30 over all). It changes
+  the timeout's give-back of the next parity. Under release 1.2's rule the
+  next parity only orders two free bank sets, and a probe of three seeds
+  found the same openings and counters at the sequencer's ports with and
+  without the mutant; that it cannot be seen at the macro's ports was
+  reasoned, not proved. The sequencer's unit test with ``eco/unit.patch``
+  catches it (``make eco-unit``).
+- Release 1.2: the testbench's vectors cannot tell a constant set stored
+  under the next parity from one stored under the parity taken when the
+  two sets give the same records, so that mistake is caught by the unit
+  test alone. The first episode of the directed case lands a commit
+  between the two ``tuser`` of the closed pair with about seven cycles of
+  margin on each side, measured by a probe; a change of the crossing's
+  latency can move it.
+- Release 1.2: an opening in the cycle in which the engine frees its bank
+  set is still an overrun, as in release 1.1, since the engine's free
+  takes effect at the next edge (Interface, section 8). Setup slack is
+  +3.9 ps at the slow corner (R24), down from +16.9 ps, on the path from
+  ``tuser`` through the new accept term to the captures' enables.
 - The ``skew`` run's check of a commit landing inside a pair window relies on
   a lead of 34 cycles measured from the ports. If the crossing's latency
   changes, the run still passes on either whole set but may stop covering

@@ -1037,11 +1037,9 @@ class Patch:
 
 # Orders of the candidate substitutions: the largest step toward the target
 # first, or the steps that fix the most points, taken as near the points as
-# they can be. The change sits on the late paths of the pairing logic
-# (tuser to open to the captures' enables), so a substitution far from the
-# points puts the change's gates in series with the old cone behind it: the
-# nearest order cost 119 ps of setup at the slow corner (R24). The result
-# with the fewest levels on its deepest point is kept, then the smallest.
+# they can be. The result with the fewest gate levels on its deepest point
+# is kept, then the smallest. On release 1.1's netlist both orders give the
+# same change (R24).
 STRATEGIES = [
     ("nearest", lambda gain, fixed, cost, whole, level: (gain, fixed, -cost, whole, level)),
     ("latest", lambda gain, fixed, cost, whole, level: (fixed, level, gain, -cost, whole)),

@@ -21,7 +21,37 @@ the pins by interface, and the power grid is not drawn.
 
 ## Status
 
-**Release 1.1** is commit 493ed20, the current release. It rebuilds
+**Release 1.2** is in progress and not released. It corrects the bank
+choice of a pair that opens in the cycle in which a bank set is freed
+(Konya-DDCE Interface, section 8) as a functional ECO on release 1.1's
+routed database: the frozen RTL, testbench, constraints and flow stay as
+release 1.1 has them, the change is a patch in `eco/` with a script on
+top, and `make signoff` now builds release 1.1, applies the ECO (`make
+eco-gds`) and signs off both layouts, each with its own configuration
+(`signoff/konya_ddce.toml`, `signoff/konya_ddce_eco.toml`). Run R24 built
+release 1.1 again (final database equal to R22's byte for byte), found
+the change on function (`make eco-change`: 67 of 174 points differ; 11
+cells added, 4 removed, none resized or moved), routed it with no
+violation and ran the ECO's configuration and every project script on
+its layout: every check passed but `rebuilt` and `record`, which had no
+committed views and no `runs/signoff.csv` row of the ECO yet. Its
+recording run, release commit and clean release run are still to come.
+Record: `runs/r24_eco_1_2.rst`; release notes: Konya-DDCE Release Notes,
+section 3.
+
+| Target of release 1.2 | Limit | Release 1.2 (R24) |
+|---|---|---|
+| Directed case (`overrun` run) | fails on 1.1, passes on 1.2 | 1.1's RTL: `OVERRUN_COUNT` 02 against 01, frame lost; 1.2's RTL and the ECO's final netlist (`gatesim`): pass |
+| Start cells moved (`frozen`, goal `cells_moved`) | 0 | 0, met |
+| Registers added or removed | 0 | 0, met |
+| Clock tree | unchanged | unchanged (`frozen`), met |
+| Cells added and removed | the counted difference, plus repair with its reason | 11 and 4, the counted difference; no repair, met |
+| Nets rerouted | given with their cause | wires taken off 31 nets of the change; `frozen` counts 64, with the router's neighbours |
+| Setup and hold slack, every corner, extracted | not negative | setup +3.9 ps (SS), hold +8.0 ps (FF), met |
+| Clock slew TT, port skew SS | at most 60 ps, 44.45 ps | 57.1 ps, 42.6 ps, as release 1.1 |
+
+**Release 1.1** is commit 493ed20, the current release, and `make
+signoff` on it rebuilds it alone. It rebuilds
 release 1.0's layout from the same frozen RTL, testbench and constraints
 with the scan chains ordered along the clock tree once the tree is built
 (`flow/scan_restitch.tcl`) and a tree whose levels above the clock gates
@@ -97,7 +127,7 @@ release 1.1 misses two of its own targets (above).
   `drc-window-coverage` in `signoff/pending`).
 - Mutants 12 and 20 survive; both were read as equivalent under the
   Interface's rules, not proved. These and the other known weaknesses
-  are listed in the Konya-DDCE Release Notes, section 3.
+  are listed in the Konya-DDCE Release Notes, section 4.
 
 ## Targets and measured figures
 
@@ -148,9 +178,13 @@ by side.
 | Command | Does |
 |---|---|
 | `.ci/run` | the test command: checks every tool that CI calls, installs the distribution's where missing, then `make ci` |
-| `make ci` | lock, design, bench, coverage and mutants by `signoff`, the model's tests, the unit tests, the flow through placement with scan stitching, `signoff run --early` on the placed database, the floorplan and scan check with its two bad-input cases, and the SLVT share |
-| `make gds` | synthesis, floorplan, placement, scan stitching, clock tree, global and detailed routing (detailed routing on 12 threads, the rest on 8), the route ECO stage, fill and GDS into `build/flow` |
-| `make signoff` | `make gds`, the sign-off command's extraction and `make views`, then `signoff run signoff/konya_ddce.toml` (every check, both modes, slow, typical and fast corners) and the project's own scripts: scan shift and its bad-input case, four-state reset run, floorplan and scan check and SLVT share on the final database, and the clock report |
+| `make ci` | lock, design, bench, coverage and mutants by `signoff`, then lock, design and bench on the ECO's configuration with the patches applied, the model's tests and the sequencer's unit test on the patched copies, the unit tests, the flow through placement with scan stitching, `signoff run --early` on the placed database, the floorplan and scan check with its two bad-input cases, and the SLVT share |
+| `make gds` | synthesis, floorplan, placement, scan stitching, clock tree, global and detailed routing (detailed routing on 12 threads, the rest on 8), the route ECO stage, fill and GDS into `build/flow`: release 1.1's layout |
+| `make signoff` | `make gds`, the sign-off command's extraction and `make views`, then `signoff run signoff/konya_ddce.toml` (every check, both modes, slow, typical and fast corners) and the project's own scripts: scan shift and its bad-input case, four-state reset run, floorplan and scan check and SLVT share on the final database, the clock report, hold buffers and the whole-die DRC stand-in; then `make eco-gds` and `make eco-signoff` |
+| `make eco-sources`, `make eco-model`, `make eco-unit` | copies of `rtl/`, `tb/` and `model/` with the patches of `eco/` in `build/eco/src`, and the model's tests and the sequencer's unit test on them |
+| `make eco-synth`, `make eco-change` | the patched RTL through the frozen synthesis, and the gate change that makes release 1.1's final netlist equal to it in function (`eco/eco_diff.py`, report in `build/eco/change_report.txt`) |
+| `make eco-final`, `make eco-gds` | the change on release 1.1's final database (`eco/eco_apply.tcl`: new cells placed with every start cell held, only new cells repaired, changed nets routed), then the frozen flow's fill, final and GDS steps into `build/eco/flow` |
+| `make eco-signoff` | on the ECO's layout: its extraction and views, `signoff run signoff/konya_ddce_eco.toml`, and the same project scripts as `make signoff`; `make eco-views-commit` copies its LEF and timing models to `views/eco/` |
 | `make place`, `make cts`, `make global-route`, `make route`, `make final` | the flow up to that stage; each stage reruns when the content of its inputs changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-final` | the placed or final design against the floorplan and scan targets, with bad-input cases, and the SLVT share |
