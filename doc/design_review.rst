@@ -387,3 +387,21 @@ stand in the plan. What ran on release 1.2 is given after the table.
        removed anyway is listed under ``except`` with its reason.
      - ``eco/eco_apply.tcl``, which fails when a start cell moves, and the
        ``frozen`` check
+
+On release 1.2 the following ran (run record of R24):
+
+- E1: the ``overrun`` run with both episodes of the directed case passed
+  on release 1.2's RTL and on its synthesized and final netlists
+  (``bench``, ``gatesim``), and failed on release 1.1's RTL with
+  ``OVERRUN_COUNT`` at 2 and then 3 against 1.
+- E2: ``make eco-change`` counted 67 of 174 points that differ and a change
+  of 11 cells added and 4 removed; ``equiv`` and ``rtl`` passed on the
+  netlist with the change before any layout work, and on the routed
+  database.
+- E3: ``design`` passed with twelve runs on both configurations.
+- E4: the ECO's configuration holds the goal ``cells_moved`` = 0 alone;
+  ``frozen`` gave 0 moved and 64 nets rerouted, of which the script took
+  the wires off 31. No project row was needed.
+- E5: ``eco/eco_apply.tcl`` held every start cell from sizing and
+  resized none; the 4 removed cells stand under ``except``, and ``frozen``
+  passed with them.
