@@ -14,3 +14,18 @@ konya_ddce,setup_slack_ns,0.016854
 konya_ddce,synth_cells,62913
 konya_ddce,timed_endpoints,49238
 konya_ddce,wire_length_um,395727
+konya_ddce_eco,bench_frame_cycles,9375
+konya_ddce_eco,bench_latency_cycles,6377
+konya_ddce_eco,cell_area_um2,10198.1
+konya_ddce_eco,core_area_um2,42411.2
+konya_ddce_eco,die_area_um2,42898
+konya_ddce_eco,excepted_endpoints,740
+konya_ddce_eco,exceptions,17
+konya_ddce_eco,hold_slack_ns,0.008053
+konya_ddce_eco,max_delays_ns,16.667
+konya_ddce_eco,period_ns,0.889
+konya_ddce_eco,power_mw,76.0431
+konya_ddce_eco,setup_slack_ns,0.003915
+konya_ddce_eco,synth_cells,61932
+konya_ddce_eco,timed_endpoints,49238
+konya_ddce_eco,wire_length_um,395828
