@@ -383,8 +383,16 @@ Release 1.2 is not yet released. R24 built release 1.1 from the frozen
 flow (its final database equal to R22's byte for byte), applied the ECO
 and ran the ECO's configuration and every project script on its layout:
 every check but ``rebuilt`` and ``record`` passed, which had no committed
-views and no ``runs/signoff.csv`` row of the ECO yet. The recording run
-and the clean release run of the release commit are still to come.
+views and no ``runs/signoff.csv`` row of the ECO yet. Its views were then
+committed, and the recording sign-off of the same layout (``signoff run
+signoff/konya_ddce_eco.toml --record``) ended with::
+
+    SIGNOFF PASS konya_ddce_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Commit 92d5932 adds its ``runs/signoff.csv`` rows and is the release
+commit. The clean release run of that commit, which must give SIGNOFF
+PASS with ``--release`` on both configurations and final databases equal
+to R24's, is still to come.
 
 
 4. Known weaknesses

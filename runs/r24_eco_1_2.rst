@@ -167,9 +167,24 @@ rule that is not stock, and the 3,216 M4.S.2 and M4.S.3 markers at the
 SRAM abstracts' pin edges. The sign-off command's own deck judged the
 same draw of 92 of the 459 windows.
 
+Recording sign-off
+------------------
+
+With R24's views committed (00853db), the sign-off command ran once more
+on the same layout with ``--record`` and its own folder
+(``signoff run signoff/konya_ddce_eco.toml -j 6 --record --out
+build/eco/signoff_record``)::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS konya_ddce_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+``rebuilt`` found the committed views equal to the ones just built.
+Commit 92d5932 adds the 15 figures to ``runs/signoff.csv``.
+
 Not run in R24
 --------------
 
-The recording run and the clean release run of release 1.2 are still to
-come. ``make signoff`` on release 1.1 was not run again in R24: its final
-database is R22's, whose record stands.
+The clean release run of 92d5932 is still to come. ``make signoff`` on
+release 1.1 was not run again in R24: its final database is R22's, whose
+record stands. The project's scripts ran on the ECO's layout through
+``make eco-signoff``, not through a whole ``make signoff``.

@@ -34,8 +34,14 @@ the change on function (`make eco-change`: 67 of 174 points differ; 11
 cells added, 4 removed, none resized or moved), routed it with no
 violation and ran the ECO's configuration and every project script on
 its layout: every check passed but `rebuilt` and `record`, which had no
-committed views and no `runs/signoff.csv` row of the ECO yet. Its
-recording run, release commit and clean release run are still to come.
+committed views and no `runs/signoff.csv` row of the ECO yet. With
+the views committed, the recording sign-off of R24's layout (`signoff
+run signoff/konya_ddce_eco.toml --record`) ended with `SIGNOFF PASS
+konya_ddce_eco: 30 passed`, and commit 92d5932 adds its
+`runs/signoff.csv` rows: it is the release commit of release 1.2. The
+clean release run of 92d5932 (`make signoff SIGNOFF_ARGS=--release`
+from an empty build folder, both configurations) is still to come, so
+release 1.1 stays the current release.
 Record: `runs/r24_eco_1_2.rst`; release notes: Konya-DDCE Release Notes,
 section 3.
 
