@@ -220,7 +220,7 @@ The project needs these tools on the machine:
   models), Python 3, and a Python with the `klayout` module and NumPy for the
   layout picture.
 
-A clean checkout ran `.ci/run` to the end in 12 minutes (711 s) on 8 threads with an empty home folder and the lock beside it (commit 2d6ed1a, the parent of the commit that adds this line).
+A clean checkout ran `.ci/run` to the end in 13 minutes (771 s) on 8 threads with an empty home folder and the lock beside it (commit e697e72, the commit of the R24 run record), with the ECO configuration's lock, design and bench, its model tests and its unit test in it.
 
 ## Documents
 
