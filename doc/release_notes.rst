@@ -454,6 +454,12 @@ design and its flow. None of them fails a check of the sign-off.
   takes effect at the next edge (Interface, section 8). Setup slack is
   +3.9 ps at the slow corner (R24), down from +16.9 ps, on the path from
   ``tuser`` through the new accept term to the captures' enables.
+- Release 1.2: ``eco/eco_apply.tcl`` holds every start cell with
+  ``set_dont_touch``, so a repair that must buffer a new net in front of a
+  start cell stops (``RSZ-3006`` in a trial change), and fillers placed
+  after a second legalization can overlap the restored ones
+  (``DPL-0005``). Release 1.2's change needed no repair (0 buffers, R24),
+  so neither arose; the script is left as R24 ran it.
 - The ``skew`` run's check of a commit landing inside a pair window relies on
   a lead of 34 cycles measured from the ports. If the crossing's latency
   changes, the run still passes on either whole set but may stop covering
