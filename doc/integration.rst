@@ -291,11 +291,10 @@ Reset           Internal reset           Ports while in reset             First 
 ==============  =======================  ===============================  ===================================
 ``core_rst_n``  From the 2nd edge after  Samples and ``m_axis_tready``    A ``tuser`` is accepted once the
                 the pin falls to the     are ignored. ``m_axis_tvalid``   core has copied the committed
-                2nd edge after it rises  is low from the 3rd edge after   constant set, about three
-                                         the pin falls.                   ``ring_clk`` and six ``core_clk``
-                                                                          cycles after release with the
-                                                                          ring out of reset. An earlier
-                                                                          ``tuser`` is ignored.
+                2nd edge after it rises  is low from the 3rd edge after   constant set, at the latest as
+                                         the pin falls.                   the Konya-DDCE Interface, section
+                                                                          2, gives. An earlier ``tuser`` is
+                                                                          ignored.
 ``ring_rst_n``  From the 2nd edge after  Ring input is ignored and not    The node ignores its input until
                 the pin falls to the     forwarded. ``ring_out_valid``    it has seen ``ring_in_valid``
                 2nd edge after it rises  is low from the 3rd edge after   low. With the ring idle, the first

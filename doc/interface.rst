@@ -148,9 +148,9 @@ The behaviour of each domain's reset is given in the following table.
        after the pin falls. ``m_axis_tready`` is ignored.
      - A ``tuser`` is accepted only once the core holds a valid constant
        set, that is after the copy of the committed set (section 7). With
-       the ring out of reset this takes about three ``ring_clk`` cycles
-       and six ``core_clk`` cycles. The exact first cycle is to be
-       confirmed by the testbench. A ``tuser`` before it, including one
+       the ring out of reset, a ``tuser`` sampled four ``ring_clk``
+       cycles plus eight ``core_clk`` cycles after the pin rises is
+       accepted at the latest. A ``tuser`` before the copy, including one
        in the first cycle after the reset, is ignored and not counted.
    * - Ring (``ring_rst_n``)
      - Asserted at the second ``ring_clk`` edge after the pin falls,
@@ -262,15 +262,17 @@ following table gives.
 
 A write acts only when its run of ``ring_in_valid`` was exactly three
 bytes, which is decided when ``ring_in_valid`` falls. A run of another
-length writes nothing, and its bytes are still forwarded with ``HOP``
-decremented. The ``DATA`` byte that such a run returns is not defined.
+length writes nothing, and its bytes are still forwarded, with ``HOP``
+changed as the table gives. The ``DATA`` byte that such a run returns is
+not defined.
 
 
 6. Register map
 ===============
 
 Registers are reached over the ring and are given in the following
-table. Other addresses read 0, and writes to them are ignored.
+table. Other addresses read 0, and writes to them are ignored. Bits
+outside a register's field read 0, and writes to them are not stored.
 
 =========  ====================  ======  ======  ===========================================
 Address    Name                  Access  Reset   Content
@@ -281,8 +283,9 @@ Address    Name                  Access  Reset   Content
                                                  (staging)
 0x02       ``PILOT_SCALE``       rw      0x0F    [4:0] pilot scale ``s`` (staging)
 0x03       ``COMMIT``            w, r    0x00    Write: commit the staging set. Read: [0]
-                                                 commit pending or in flight, [1] core
-                                                 constants valid
+                                                 commit pending or a set in flight, the
+                                                 core's fetch after a core reset included,
+                                                 [1] core constants valid
 0x08       ``FRAME_COUNT``       r       0x00    Frames ready for processing, modulo 256
 0x09       ``OVERRUN_COUNT``     r       0x00    Pairs dropped by overrun, modulo 256
 0x0A       ``MISALIGN_COUNT``    r       0x00    Unpaired ``tuser``, modulo 256
@@ -299,7 +302,8 @@ ring side has acknowledged, and the ring registers load them at the third
 ``ring_clk`` edge after that. A read returns the value that the register
 holds before the edge that loads the returned ``DATA`` byte into
 ``ring_out_data``. A value read was therefore taken in the core more than
-three ``ring_clk`` cycles before that edge, and the values of one
+three ``ring_clk`` cycles, and at most nine ``ring_clk`` cycles plus six
+``core_clk`` cycles, before that edge, and the values of one
 transfer come from the same ``core_clk`` cycle. The next transfer starts
 when the request and the acknowledge have both fallen again, about every
 six ``ring_clk`` cycles.
@@ -402,11 +406,13 @@ the fact that the order is free, is given in the following table.
        overrun are decided at the first ``tuser`` of the pair. Two
        ``tuser`` in the same cycle pair in the same way.
    * - Skew of 17 cycles or more
-     - When the 17th cycle after the first ``tuser`` passes without the
-       other, the frame is dropped, the capture that started is stopped,
-       the parity is freed and ``MISALIGN_COUNT`` advances. The late
-       ``tuser`` opens a new pair, which also times out and counts
-       once more. No records are sent for either.
+     - The pair times out at the end of the 16th cycle after the first
+       ``tuser``, so a ``tuser`` 17 or more cycles later finds the bank
+       set of an accepted pair free and its parity given back. The frame
+       is dropped, the capture that started is stopped and
+       ``MISALIGN_COUNT`` advances. The late ``tuser`` opens a new pair,
+       which also times out and counts once more. No records are sent for
+       either.
    * - A second ``tuser`` on the antenna that opened a pending pair, before
        the other antenna's
      - The pending pair is closed as unpaired and ``MISALIGN_COUNT``

@@ -321,8 +321,10 @@ the end of a pass, and the shared power and compare stage works through
 the result registers during the next pass.
 
 The frame's bank set is freed when the last refinement read of antenna 1
-has been issued, or, when antenna 1's list has no kept entry, when that
-list is ready. The next frame can start after that.
+has been issued, or, when antenna 1's list has no kept entry, once that
+list is ready and antenna 0's refinement reads have been issued. The free
+comes 5 to 32 enabled cycles before the frame's last record is presented.
+The next frame can start after that.
 
 3.3 Step table
 --------------
@@ -364,10 +366,13 @@ of antenna 0 starts when antenna 0's list is ready, and the refinement of
 antenna 1 starts when both the refinement reads of antenna 0 and antenna
 1's list are done. About 160 cycles of fixed delay (start alignment, read
 path, transform pipeline and the search's row buffer) follow each
-antenna's transform reads, and 60 to 80 cycles (power and compare of the
-last pass, gain and record output) follow each antenna's last refinement
-read. These fixed delays are estimates until the pipeline depths of the
-RTL are known. The workload run measures the real figures (section 9).
+antenna's transform reads. The power and compare of the last pass, the
+gain and the record output follow the last refinement read, so the bank
+set is freed 25, 23 and 29 enabled cycles before antenna 1's last kept
+record at ``LANES`` = 2, 3 and 4, with ``m_axis_tready`` high. When
+antenna 1 keeps no path and antenna 0's records are already out, the
+free comes 2 enabled cycles before antenna 1's first record. The
+workload run measures the frame period and latency (section 9).
 
 3.4 Margins
 -----------
