@@ -359,7 +359,7 @@ cells: $(RESULTS)/1_synth.odb
 # The sessions are mostly single-threaded and get two threads.
 VIEWS_DIR    ?= $(abspath build/views)
 SIGNOFF_DIR  ?= build/signoff/konya_ddce
-VIEWS_RUN    ?= R22
+VIEWS_RUN    ?= R25
 SIGNOFF_DB    = $(abspath $(SIGNOFF_DIR))/layout/final.odb
 SIGNOFF_SPEF  = $(abspath $(SIGNOFF_DIR))/parasitics
 VIEWS_INPUTS  = $(RESULTS)/6_final.gds $(SIGNOFF_DB) $(SIGNOFF_SPEF)/SS.spef $(SIGNOFF_SPEF)/FF.spef
@@ -428,6 +428,25 @@ soc-timing-case:
 	sed '/^    pin("m_axis_tready") {$$/,/^    }$$/d' $(SOC_TIMING_VIEWS)/konya_ddce_fast.lib > $(SOC_TIMING_CASE)/konya_ddce_fast.lib
 	! scripts/soc_timing.py 889 $(SOC_TIMING_VIEWS)/konya_ddce_slow.lib $(SOC_TIMING_CASE)/konya_ddce_fast.lib > $(SOC_TIMING_CASE)/report.txt
 	grep -qF 'FAIL $(SOC_TIMING_CASE)/konya_ddce_fast.lib: no pin matches m_axis_tready' $(SOC_TIMING_CASE)/report.txt
+
+# Paths from scan_en to the SE pins of the scan flops and clock gates, in
+# each mode at both corners, on a sign-off run's layout and parasitics by
+# default. It reports and judges nothing. SCAN_ENABLE_SDC names another
+# folder of constraints.
+SCAN_ENABLE_SDC       ?= constraints
+SCAN_ENABLE_DB        ?= $(SIGNOFF_DB)
+SCAN_ENABLE_SPEF_SLOW ?= $(SIGNOFF_SPEF)/SS.spef
+SCAN_ENABLE_SPEF_FAST ?= $(SIGNOFF_SPEF)/FF.spef
+SCAN_ENABLE_RUN = $(call ORFS_ON,2) run CORNERS='slow fast' RUN_SCRIPT=$(CURDIR)/scripts/scan_enable_paths.tcl \
+  SCAN_ENABLE_DB=$(abspath $(SCAN_ENABLE_DB)) SCAN_ENABLE_SPEF_SLOW=$(abspath $(SCAN_ENABLE_SPEF_SLOW)) \
+  SCAN_ENABLE_SPEF_FAST=$(abspath $(SCAN_ENABLE_SPEF_FAST))
+
+.PHONY: scan-enable
+scan-enable:
+	for mode in func shift; do \
+	  $(SCAN_ENABLE_RUN) SCAN_ENABLE_MODE=$$mode SCAN_ENABLE_SDC=$(abspath $(SCAN_ENABLE_SDC))/konya_ddce_$$mode.sdc \
+	    RUN_LOG_NAME_STEM=scan_enable_$$mode || exit 1; \
+	done
 
 # The LEF and the timing models are committed in views/, and sign-off
 # compares them with the ones just built.
@@ -610,6 +629,69 @@ eco-final: $(ECO_RESULTS)/6_final.odb
 eco-gds: $(ECO_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------
+# scan_en tree ECO
+# ----------------------------------------------------------------------
+
+# The flow buffers scan_en along one path across the die, about 35
+# buffers deep, which misses the shift mode's budget. The ECO gives the
+# buffers of that path a balanced tree of new buffers above them
+# (eco/scan_enable_tree.tcl) on each routed database that is signed off,
+# release 1.1's and the functional ECO's, and routes the nets that change
+# (eco/eco_apply.tcl). The frozen flow's last steps then give the final
+# database and the GDS. $(1) is the start's results folder, $(2) the
+# ECO's folder.
+SE_TREE          = build/se_tree
+SE_TREE_WORK     = $(SE_TREE)/flow
+SE_TREE_RESULTS  = $(SE_TREE_WORK)/results/asap7/konya_ddce/base
+ECO_SE_TREE         = $(ECO)/se_tree
+ECO_SE_TREE_WORK    = $(ECO_SE_TREE)/flow
+ECO_SE_TREE_RESULTS = $(ECO_SE_TREE_WORK)/results/asap7/konya_ddce/base
+
+SE_TREE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(2)/flow) \
+  NUM_CORES=$(1) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+define scan_enable_eco
+$(2)/stamps/change: $(1)/6_final.odb FORCE
+	@scripts/stamp.sh $$@ $(1)/6_final.odb eco/scan_enable_tree.tcl
+
+$(2)/change.txt: $(2)/stamps/change
+	mkdir -p $(2)/flow
+	$$(STAGE_LIMIT) $$(call SE_TREE_ORFS,2,$(2)) run RUN_SCRIPT=$$(CURDIR)/eco/scan_enable_tree.tcl \
+	  RUN_LOG_NAME_STEM=se_tree_change SE_TREE_DB=$$(abspath $(1)/6_final.odb) \
+	  SE_TREE_CHANGES=$$(abspath $$@).new SE_TREE_REPORT=$$(abspath $(2))/change_report.txt
+	mv $$@.new $$@
+
+$(2)/stamps/apply: $(2)/change.txt FORCE
+	@scripts/stamp.sh $$@ $(2)/change.txt $(1)/6_final.odb eco/eco_apply.tcl flow/config.mk\#Routing\ and\ finishing
+
+$(2)/flow/results/asap7/konya_ddce/base/5_route.odb: $(2)/stamps/apply
+	rm -f $$@
+	mkdir -p $$(dir $$@)
+	$$(ECO_LIMIT) $$(call SE_TREE_ORFS,$$(ROUTE_CORES),$(2)) run RUN_SCRIPT=$$(CURDIR)/eco/eco_apply.tcl \
+	  RUN_LOG_NAME_STEM=5_eco_apply ECO_START_DB=$$(abspath $(1)/6_final.odb) \
+	  ECO_CHANGES=$$(abspath $(2)/change.txt) ECO_RESULT_DB=$$(abspath $$@)
+	grep -q '^ECO: written to ' $(2)/flow/logs/asap7/konya_ddce/base/5_eco_apply.log
+
+$(2)/flow/results/asap7/konya_ddce/base/6_final.odb: $(2)/flow/results/asap7/konya_ddce/base/5_route.odb
+	$$(STAGE_LIMIT) $$(call SE_TREE_ORFS,$$(NUM_CORES),$(2)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(2)/flow/results/asap7/konya_ddce/base/6_final.gds: $(2)/flow/results/asap7/konya_ddce/base/6_final.odb
+	$$(STAGE_LIMIT) $$(call SE_TREE_ORFS,$$(NUM_CORES),$(2)) do-gds
+endef
+
+ifeq ($(filter $(SE_TREE_WORK) $(ECO_SE_TREE_WORK) $(ECO_WORK),$(WORK))$(filter $(SE_TREE_RESULTS) $(ECO_SE_TREE_RESULTS) $(ECO_RESULTS),$(RESULTS)),)
+$(eval $(call scan_enable_eco,$(RESULTS),$(SE_TREE)))
+$(eval $(call scan_enable_eco,$(ECO_RESULTS),$(ECO_SE_TREE)))
+endif
+
+.PHONY: se-tree-gds eco-se-tree-gds
+se-tree-gds: $(SE_TREE_RESULTS)/6_final.gds
+eco-se-tree-gds: $(ECO_SE_TREE_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
@@ -630,58 +712,69 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# Every check of the sign-off command on the final layout, then the
-# project's own scripts. Each runs whatever the others gave, and the target
+# Every check of the sign-off command on the final layout with the scan_en
+# tree ECO, then the project's own scripts. Each runs whatever the others gave, and the target
 # fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 # The views come first, from the parasitics of a run of the extraction
 # alone, so that the whole run finds them to compare with views/.
 SIGNOFF_ARGS ?=
 VIEWS_SIGNOFF = build/signoff_views
 
-signoff: $(RESULTS)/6_final.gds
+SE_TREE_FINAL_DB = $(abspath $(SE_TREE_RESULTS)/6_final.odb)
+SE_TREE_RUN      = $(call SE_TREE_ORFS,$(NUM_CORES),$(SE_TREE)) run
+
+signoff: $(SE_TREE_RESULTS)/6_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(VIEWS_SIGNOFF) -j $(NUM_CORES) || status=1; \
-	$(MAKE) views SIGNOFF_DIR=$(VIEWS_SIGNOFF) || status=1; \
+	$(MAKE) views RESULTS=$(SE_TREE_RESULTS) SIGNOFF_DIR=$(VIEWS_SIGNOFF) || status=1; \
 	$(MAKE) views-case || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	scripts/signoff_figures.py build/signoff/konya_ddce/report.json || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) scan-shift-case || status=1; \
+	scripts/scan_shift.sh $(SE_TREE_RESULTS)/6_final.v build/scan_shift || status=1; \
+	tests/cases/scan_broken_link.sh $(SE_TREE_RESULTS)/6_final.v build/scan_shift_case || status=1; \
 	$(MAKE) four-state || status=1; \
-	$(MAKE) check-final || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) hold-buffers || status=1; \
-	$(MAKE) drc-whole DRC_THREADS=8 || status=1; \
-	$(MAKE) eco-gds || status=1; \
+	PLACED_DB=$(SE_TREE_FINAL_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) $(SE_TREE_RUN) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final || status=1; \
+	! PLACED_DB=$(SE_TREE_FINAL_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_CASE=$(CURDIR)/tests/cases/floorplan_wire_in_keepout.tcl \
+	  $(SE_TREE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final_case \
+	  > $(SE_TREE)/check_final_wire_case.log 2>&1 || status=1; \
+	grep -q 'FAIL m_axis_tlast has a wire on M3 in the keep-out' $(SE_TREE)/check_final_wire_case.log || status=1; \
+	DB=$(SE_TREE_FINAL_DB) $(SE_TREE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl RUN_LOG_NAME_STEM=check_vt || status=1; \
+	$(SE_TREE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report || status=1; \
+	$(MAKE) hold-buffers RESULTS=$(SE_TREE_RESULTS) WORK=$(SE_TREE_WORK) || status=1; \
+	$(MAKE) drc-whole DRC_GDS=$(SE_TREE_RESULTS)/6_final.gds DRC_THREADS=8 || status=1; \
+	$(MAKE) eco-se-tree-gds || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# The same on the ECO's layout, with its own configuration, views and
-# folders. Every step reads files that eco-gds made, and starts nothing.
+# The same on the functional ECO's layout with the scan_en tree ECO, with
+# its own configuration, views and folders. Every step reads files that
+# eco-se-tree-gds made, and starts nothing.
 ECO_SIGNOFF       = build/signoff/konya_ddce_eco
 ECO_VIEWS_SIGNOFF = build/eco/signoff_views
 ECO_VIEWS_DIR     = $(abspath $(ECO)/views)
-ECO_VIEWS_RUN    ?= R24
-ECO_FINAL_DB      = $(abspath $(ECO_RESULTS)/6_final.odb)
+ECO_VIEWS_RUN    ?= R25
+ECO_FINAL_DB      = $(abspath $(ECO_SE_TREE_RESULTS)/6_final.odb)
+ECO_SE_TREE_RUN   = $(call SE_TREE_ORFS,$(NUM_CORES),$(ECO_SE_TREE)) run
 
 eco-signoff:
-	test -s $(ECO_RESULTS)/6_final.gds
+	test -s $(ECO_SE_TREE_RESULTS)/6_final.gds
 	status=0; \
 	signoff run $(ECO_CONFIG) --only parasitics --out $(ECO_VIEWS_SIGNOFF) -j $(NUM_CORES) || status=1; \
-	$(MAKE) views RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) SIGNOFF_DIR=$(ECO_VIEWS_SIGNOFF) \
+	$(MAKE) views RESULTS=$(ECO_SE_TREE_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) SIGNOFF_DIR=$(ECO_VIEWS_SIGNOFF) \
 	  VIEWS_RUN=$(ECO_VIEWS_RUN) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	scripts/signoff_figures.py $(ECO_SIGNOFF)/report.json || status=1; \
-	scripts/scan_shift.sh $(ECO_RESULTS)/6_final.v $(ECO)/scan_shift || status=1; \
+	scripts/scan_shift.sh $(ECO_SE_TREE_RESULTS)/6_final.v $(ECO)/scan_shift || status=1; \
 	RTL_DIR=$(abspath $(ECO_SRC))/rtl scripts/four_state.sh $(abspath $(ECO))/fourstate || status=1; \
-	PLACED_DB=$(ECO_FINAL_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) $(call ECO_ORFS,$(NUM_CORES)) run \
+	PLACED_DB=$(ECO_FINAL_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) $(ECO_SE_TREE_RUN) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final || status=1; \
-	DB=$(ECO_FINAL_DB) $(call ECO_ORFS,$(NUM_CORES)) run RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl \
+	DB=$(ECO_FINAL_DB) $(ECO_SE_TREE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl \
 	  RUN_LOG_NAME_STEM=check_vt || status=1; \
-	$(call ECO_ORFS,$(NUM_CORES)) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report || status=1; \
-	$(MAKE) hold-buffers RESULTS=$(ECO_RESULTS) WORK=$(ECO_WORK) MEASURE_SIGNOFF=$(ECO_SIGNOFF) \
+	$(ECO_SE_TREE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report || status=1; \
+	$(MAKE) hold-buffers RESULTS=$(ECO_SE_TREE_RESULTS) WORK=$(ECO_SE_TREE_WORK) MEASURE_SIGNOFF=$(ECO_SIGNOFF) \
 	  MEASURE_DIR=$(ECO)/measures || status=1; \
-	$(MAKE) drc-whole DRC_GDS=$(ECO_RESULTS)/6_final.gds DRC_WHOLE_DIR=$(ECO)/drc_whole DRC_RUNS=$(ECO_SIGNOFF) \
+	$(MAKE) drc-whole DRC_GDS=$(ECO_SE_TREE_RESULTS)/6_final.gds DRC_WHOLE_DIR=$(ECO)/drc_whole DRC_RUNS=$(ECO_SIGNOFF) \
 	  DRC_THREADS=8 || status=1; \
 	exit $$status
 

@@ -19,13 +19,6 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_clock_groups -asynchronous -allow_paths -group core_clk -group ring_clk
 
 # ----------------------------------------------------------------------
-# Mode
-# ----------------------------------------------------------------------
-
-# Scan shift is on, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
-# ----------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------
 
@@ -50,7 +43,9 @@ set_load 10 [all_outputs]
 # core_clk ports
 # ----------------------------------------------------------------------
 
-# Every port takes 40% of the shift period.
+# Every port takes 40% of the shift period. scan_en is timed here and not
+# held at 1, so its tree to every SE pin and clock gate test enable meets
+# the same budget, and both inputs of each scan flop are timed.
 set core_outside [at_mean_arrival core_clk]
 
 set core_inputs [get_ports {s0_axis_* s1_axis_* m_axis_tready core_rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -96,3 +91,9 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# scan_en also reaches the flops and clock gates of the ring chain. Seen
+# from ring_clk its paths are a crossing that starts 1,600 ps into the
+# period, so they are bounded to one shift period in place of the 889-ps
+# bound above, and their hold check is dropped with the other crossings.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]

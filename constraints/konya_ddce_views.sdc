@@ -13,8 +13,8 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # end on synchronizers and are not arcs of the model.
 set_clock_groups -asynchronous -group core_clk -group ring_clk
 
-# Scan shift is off, so every scan flop takes its functional input.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free, so that the models give its setup and hold arcs to
+# the scan flops and clock gates.
 
 # The same on-chip variation as the functional mode.
 set_timing_derate -early 0.95 -cell_delay

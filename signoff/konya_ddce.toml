@@ -5,10 +5,11 @@
 include = "signoff/konya_ddce.limits.toml"
 design  = "design.json"
 
+# The layout is the flow's final database with the scan_en tree ECO.
 [files]
 synth = "build/flow/results/asap7/konya_ddce/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/konya_ddce/base/6_final.odb"
-gds   = "build/flow/results/asap7/konya_ddce/base/6_final.gds"
+odb   = "build/se_tree/flow/results/asap7/konya_ddce/base/6_final.odb"
+gds   = "build/se_tree/flow/results/asap7/konya_ddce/base/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -66,6 +67,21 @@ reason = "the committed set is held from the offer until its acknowledge, and th
 scheme = "qualified"
 from   = ["u_const_cdc.status_hold"]
 reason = "the status words are held while status_req is high, and the ring side loads them only on the synchronized request"
+
+# ----------------------------------------------------------------------
+# Start of the scan_en tree ECO
+# ----------------------------------------------------------------------
+
+# The ECO adds buffers and moves the inputs of the start's scan_en
+# buffers onto them, so every start cell keeps its place.
+[frozen]
+start  = "build/flow/results/asap7/konya_ddce/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the scan_en tree is rebuilt as an ECO on the flow's routed database, whose frozen flow make rebuilds"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 # ----------------------------------------------------------------------
 # Hand-off views

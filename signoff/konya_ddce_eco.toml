@@ -6,10 +6,12 @@ include = "signoff/konya_ddce.limits.toml"
 name    = "konya_ddce_eco"
 design  = "eco/design.json"
 
+# The layout is the functional ECO's final database with the scan_en tree
+# ECO.
 [files]
 synth = "build/eco/flow/results/asap7/konya_ddce/base/1_2_yosys.v"
-odb   = "build/eco/flow/results/asap7/konya_ddce/base/6_final.odb"
-gds   = "build/eco/flow/results/asap7/konya_ddce/base/6_final.gds"
+odb   = "build/eco/se_tree/flow/results/asap7/konya_ddce/base/6_final.odb"
+gds   = "build/eco/se_tree/flow/results/asap7/konya_ddce/base/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -80,7 +82,7 @@ reason = "the status words are held while status_req is high, and the ring side 
 start  = "build/flow/results/asap7/konya_ddce/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_sequencer._0596_", "u_sequencer._0597_", "u_sequencer._0873_", "u_sequencer._0884_"]
-reason = "release 1.2 changes the sequencer's bank choice as a gate-level ECO on release 1.1's routed database; the cells under except are removed by the change"
+reason = "release 1.2 changes the sequencer's bank choice as a gate-level ECO on release 1.1's routed database, and the scan_en tree ECO follows it; the cells under except are removed by the functional change"
 
 [[goal]]
 figure = "cells_moved"
