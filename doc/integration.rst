@@ -248,7 +248,8 @@ Ring inputs                     ``ring_in_data``,                ring_clk    4.5
                                 ``ring_in_valid``
 Ring outputs                    ``ring_out_data``,               ring_clk    4.5 ns          5.5 ns          1,600 ps
                                 ``ring_out_valid``
-Scan, core chains               ``scan_en``, ``scan_in[6:0]``,   core_clk    356 ps          533 ps          1,600 ps
+Scan enable                     ``scan_en``                      core_clk    held at 0       not timed       1,600 ps
+Scan, core chains               ``scan_in[6:0]``,                core_clk    356 ps          533 ps          1,600 ps
                                 ``scan_out[6:0]``
 Scan, ring chain                ``scan_in[7]``, ``scan_out[7]``  ring_clk    4.0 ns          6.0 ns          1,600 ps
 Core reset                      ``core_rst_n``                   core_clk    356 ps          533 ps          1,600 ps
@@ -267,6 +268,15 @@ The two reset pins are asynchronous. Each goes to a two-flop synchronizer
 and has no hold check, and its path to the synchronizer is bounded to
 1,778 ps (two ``core_clk`` periods) for ``core_rst_n`` and 10 ns for
 ``ring_rst_n`` in ``func``, and to 4 ns for both in ``shift``.
+
+``scan_en`` is held at 0 in ``func`` and timed in ``shift`` alone, to the
+SE pin of every scan flop and clock gate. Its paths to the ``ring_clk``
+flops and clock gates are a crossing, bounded to 4 ns from the
+``core_clk`` edge with its outside delay included, and have no hold
+check. The timing models give ``scan_en`` setup and hold arcs against
+both clocks (R25). At the slow corner it must settle 784.7 ps before the
+``core_clk`` edge at the pin and 920.0 ps before the ``ring_clk`` edge,
+which leaves the SoC more than its 1,600 ps in ``shift``.
 
 The decimator's launch and its wire to the west pins must fit in the
 355-ps budget. The sample streams have no ``tready``, and the decimator
@@ -469,13 +479,19 @@ mean and re-times every port with release 1.1's models.
 
 Release 1.2 changes the function of the bank choice alone, as an ECO on
 release 1.1's layout that moves no start cell and leaves the clock tree
-as it is. ``make soc-timing`` on its models (``views/eco/``, run R24)
+as it is. ``make soc-timing`` on its models of run R24
 gives every figure of the table within 0.1 ps of release 1.1's: the
 latest sample arrival 1,022.0 ps and the earliest record output change
 478.0 ps at the slow corner (1,021.9 and 478.1 ps in release 1.1), and the
 fast corner's figures differ by 0.1 ps at most too. The register mean is 402.2 ps
 (``make clock-report``). A SoC timed with release 1.1's models needs no
 change for release 1.2; the release 1.2 models are the ones to hand off.
+
+The ``scan_en`` tree ECO of run R25 adds nine buffers to each layout and
+moves no cell. The models in ``views/`` and ``views/eco/`` now come from
+R25's layouts, hold ``scan_en``'s arcs (section 3.3), and give every
+figure of the table within 0.2 ps of release 1.1's (R22) at both
+corners.
 
 
 4. Configuration ring
@@ -580,32 +596,35 @@ Total                  76.04       R22
 ``make views`` builds the views given in the following table into
 ``build/views`` from the final layout as the sign-off command exports it
 and from the parasitics that it extracts. The views of the table were
-built from run R22's final layout and sign-off extraction, and their
-check passed (R22 record). The abstract LEF and the two timing models
-are also committed in ``views/`` (release commit 493ed20), and every
-sign-off run compares them with the ones it has just built. The release run R23 built every view again from a clean checkout of 493ed20, passed the check, and found the committed LEF and models equal to its own (``rebuilt``, R23 record).
-Release 1.0's views came from run R15 and are those of commit 180c17f.
+built from run R25's final layout, release 1.1's layout with the
+``scan_en`` tree ECO, and its sign-off extraction, and their check
+passed (R25 record). The timing models are written in ``func`` with
+``scan_en`` free, so that they hold its setup and hold arcs. The abstract
+LEF and the two timing models are also committed in ``views/``, and every
+sign-off run compares them with the ones it has just built. Release
+1.1's own views came from run R22 and are those of commit 493ed20, and
+release 1.0's came from run R15 and are those of commit 180c17f.
 
 ===============================  ================================  =============================================  ============
 View                             File                              Built from                                     Run
 ===============================  ================================  =============================================  ============
-GDS                              ``konya_ddce.gds``                Final layout with fill, SRAMs as black boxes   R22
-Abstract LEF                     ``konya_ddce.lef``                Final database: outline, signal pins, M9       R22
+GDS                              ``konya_ddce.gds``                Final layout with fill, SRAMs as black boxes   R25
+Abstract LEF                     ``konya_ddce.lef``                Final database: outline, signal pins, M9       R25
                                                                    supply pins and obstructions
-Liberty, slow corner             ``konya_ddce_slow.lib``           Final database, sign-off parasitics of the     R22
+Liberty, slow corner             ``konya_ddce_slow.lib``           Final database, sign-off parasitics of the     R25
                                                                    slow corner, ``func``
-Liberty, fast corner             ``konya_ddce_fast.lib``           Final database, sign-off parasitics of the     R22
+Liberty, fast corner             ``konya_ddce_fast.lib``           Final database, sign-off parasitics of the     R25
                                                                    fast corner, ``func``
-Netlist                          ``konya_ddce.v``                  Final database, every placed instance          R22
-Netlist, no physical-only cells  ``konya_ddce_sim.v``              Final database less tap, fill and decap cells  R22
-SPEF, slow corner                ``konya_ddce_SS.spef``            Extraction of the sign-off command             R22
-SPEF, fast corner                ``konya_ddce_FF.spef``            Extraction of the sign-off command             R22
-SDC, ``func``                    ``konya_ddce_func.sdc``           Functional constraints on the final layout,    R22
+Netlist                          ``konya_ddce.v``                  Final database, every placed instance          R25
+Netlist, no physical-only cells  ``konya_ddce_sim.v``              Final database less tap, fill and decap cells  R25
+SPEF, slow corner                ``konya_ddce_SS.spef``            Extraction of the sign-off command             R25
+SPEF, fast corner                ``konya_ddce_FF.spef``            Extraction of the sign-off command             R25
+SDC, ``func``                    ``konya_ddce_func.sdc``           Functional constraints on the final layout,    R25
                                                                    every value resolved, with the reasons for
                                                                    the exceptions
-SDC, ``shift``                   ``konya_ddce_shift.sdc``          Shift constraints, as for ``func``             R22
-Port budgets, ``func``           ``konya_ddce_func_budgets.txt``   Port delays of the plain ``func`` SDC          R22
-Port budgets, ``shift``          ``konya_ddce_shift_budgets.txt``  Port delays of the plain ``shift`` SDC         R22
+SDC, ``shift``                   ``konya_ddce_shift.sdc``          Shift constraints, as for ``func``             R25
+Port budgets, ``func``           ``konya_ddce_func_budgets.txt``   Port delays of the plain ``func`` SDC          R25
+Port budgets, ``shift``          ``konya_ddce_shift_budgets.txt``  Port delays of the plain ``shift`` SDC         R25
 ===============================  ================================  =============================================  ============
 
 The Liberty models count from the clock pins, hold the macro's clock

@@ -106,8 +106,8 @@ at 40% of the 4-ns period.
    * - ``scan_en``
      - in
      - 1
-     - test
-     - 40% of the period
+     - ``core_clk``
+     - 40% of the period in ``shift``
    * - ``scan_in``
      - in
      - 8
@@ -120,7 +120,9 @@ at 40% of the 4-ns period.
      - 40% of the period, tied low in the RTL
 
 Each input is driven by ``BUFx2_ASAP7_75t_L`` and each output is loaded
-with 10 fF. ``scan_en`` is held at 0 in ``func``.
+with 10 fF. ``scan_en`` is held at 0 in ``func`` and timed in ``shift``,
+where its paths to the ``ring_clk`` flops are bounded to one shift period
+from the ``core_clk`` edge.
 
 
 2. Resets

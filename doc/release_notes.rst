@@ -394,6 +394,50 @@ commit. The clean release run of that commit, which must give SIGNOFF
 PASS with ``--release`` on both configurations and final databases equal
 to R24's, is still to come.
 
+3.5 Scan enable timing
+----------------------
+
+Until run R25 neither sign-off mode timed ``scan_en``: ``func`` held it
+at 0 and ``shift`` at 1 by case analysis, and the timing models gave it
+no arc. The ``shift`` mode now times the pin to the SE pin of every scan
+flop and clock gate at its 1,600-ps budget, and the models hold its setup
+and hold arcs against both clocks (Konya-DDCE Specification, section
+8.2; Konya-DDCE Integration Notes, section 3.3). Timed so, the flow's
+tree of the pin, one path of 258 buffers 35 levels deep, missed by
+2,411.6 ps at the slow corner on release 1.1's layout (the flow's
+extraction).
+
+The ``scan_en`` tree ECO, applied by ``make signoff`` to release 1.1's
+layout and to the functional ECO's, feeds the buffers at every sixth
+level of that path, 45 of 258, from nine new ``BUFx8``. It adds 9 cells,
+removes, resizes and moves none, and takes the wires off 38 nets; the
+sign-off's ``frozen`` check counts 71 nets rerouted on release 1.1's
+layout and finds no change of ports, pins, outline, clock tree or
+placement. Both configurations then gave SIGNOFF PASS with ``--record``
+(R25), and every project script passed on both layouts. The figures
+before and after are given in the following table.
+
+=========================================  ==========  ==========  ==========  ==========
+Figure                                     1.1 (R22)   1.1 + tree  1.2 (R24)   1.2 + tree
+                                                       (R25)                   (R25)
+=========================================  ==========  ==========  ==========  ==========
+``scan_en`` setup slack, ``shift``, SS     not timed   +854.8 ps   not timed   +854.0 ps
+``scan_en`` hold slack, ``shift``, FF      not timed   +126.0 ps   not timed   +126.2 ps
+Setup slack, SS, ``func``                  +16.9 ps    +16.6 ps    +3.9 ps     +3.9 ps
+Hold slack, FF                             +8.0 ps     +8.0 ps     +8.0 ps     +8.0 ps
+Standard-cell area (um²)                   10,197.4    10,199.0    10,198.1    10,199.6
+Placed cells                               66,532      66,541      66,539      66,548
+Power at the workload (estimate, mW)       76.04       76.05       76.04       76.05
+Clock slew, TT                             57.1 ps     57.1 ps     57.1 ps     57.1 ps
+Port skew, ``core_clk``, SS                42.6 ps     42.8 ps     42.6 ps     42.8 ps
+``core_clk`` register mean, SS             402.3 ps    402.5 ps    402.2 ps    402.6 ps
+Hold buffers in the final netlist          2,435       2,435       2,435       2,435
+=========================================  ==========  ==========  ==========  ==========
+
+``make soc-timing`` on the new models of release 1.1's layout gives every
+SoC-side figure within 0.2 ps of R22's. The recording commit of R25 was
+not run again from a clean checkout with ``--release``.
+
 
 4. Known weaknesses
 ===================
@@ -458,8 +502,15 @@ design and its flow. None of them fails a check of the sign-off.
   ``set_dont_touch``, so a repair that must buffer a new net in front of a
   start cell stops (``RSZ-3006`` in a trial change), and fillers placed
   after a second legalization can overlap the restored ones
-  (``DPL-0005``). Release 1.2's change needed no repair (0 buffers, R24),
-  so neither arose; the script is left as R24 ran it.
+  (``DPL-0005``) or, being held, cannot be taken out (``ODB-0362``, a
+  trial of the ``scan_en`` tree ECO, R25). Neither change that the
+  project applies needs the repair (0 buffers, R24 and R25); the script
+  is left as R24 ran it.
+- The ``scan_en`` tree ECO moves the inputs of only one buffer level in
+  six. Moving all 258 rerouted 215 nets, and the router then stopped on a
+  scan flop's SI pin beside a rerouted SE pin (``DRT-1231``, "does not
+  have access point"), with or without the fillers (R25). The cause in
+  the router was not traced.
 - The ``skew`` run's check of a commit landing inside a pair window relies on
   a lead of 34 cycles measured from the ports. If the crossing's latency
   changes, the run still passes on either whole set but may stop covering
@@ -480,11 +531,25 @@ design and its flow. None of them fails a check of the sign-off.
   is optimistic for the SoC's hold on the record outputs (Integration
   Notes, section 3.5). Their setup and hold arcs are scalars taken with a
   sharp input edge.
-- The ``shift`` mode of the sign-off times 3,882 endpoints against
-  24,617 in ``func``, and has a hold check on 282 of the 6,596 scan links
-  that R16 repaired (R17). The ``func`` mode times every link with
-  ``scan_en`` at 0, whose slacks were within 1.4 ps (FF) and 3.7 ps (SS)
-  of ``shift``'s where both time a link. The cause was not traced.
+- With ``scan_en`` held at 1, the ``shift`` mode of the sign-off timed
+  3,882 endpoints against 24,617 in ``func``, and had a hold check on 282
+  of the 6,596 scan links that R16 repaired (R17). The cause was not
+  traced. Since R25 the mode leaves ``scan_en`` free and times both
+  inputs of every scan flop; the endpoint count of each mode was not
+  taken again.
+- Releases 1.0 and 1.1 as released time ``scan_en`` in no mode, and
+  their timing models give it no arc. On release 1.1's layout its tree,
+  one path of 258 buffers, misses the 1,600-ps shift budget by 2,411.6 ps
+  at the slow corner (R25, the flow's extraction), so SE pins far along
+  the path can settle after the first shift edge. Release 1.0's path was
+  not measured. The layouts that ``make signoff`` now builds carry the
+  ``scan_en`` tree ECO (section 3.5).
+- The SE pins of the 185 ``ring_clk`` flops have no hold check in
+  ``shift``: their paths from ``scan_en`` are a crossing, bounded to one
+  shift period from the ``core_clk`` edge, and the crossing scheme drops
+  hold. A form that timed them against ``ring_clk`` as well needed an
+  exception with ``-through``, which the sign-off's exception check
+  cannot find a path for (R25).
 - The SRAM clock pins lead the register mean by up to 118 ps at the fast
   corner and 190 ps at the slow one (R15, routed), more than the 60 ps
   needed, which is taken from the setup of the SRAM inputs (+38.7 ps

@@ -755,21 +755,37 @@ chain of ``n`` flops gives its input at ``scan_out`` after ``n`` shift
 cycles, inverted when ``n`` is odd. Each scan port has its own buffer.
 The RTL ties ``scan_out`` low, and the flow removes those tie cells.
 
+``scan_en`` drives the SE pins of the 11,594 scan flops and the 241 clock
+gates. The flow buffers it along one path of 258 buffers, 35 levels deep,
+which misses the shift budget by 2.4 ns at the slow corner (R25). An ECO
+on each routed database that is signed off feeds the buffers at every
+sixth level of that path, 45 of them, from a tree of nine new ``BUFx8``,
+one driving eight and each of those driving five or six. Every SE pin is
+then reached through at most nine buffers, where it passed up to 36. The
+start's buffers, their SE pins and every other cell keep their places.
+
 8.2 Modes
 ---------
 
 Timing is signed off in two modes, given in the following table.
 
 ==========  ================================  ===============================
-Mode        Clocks                            Port budgets
+Mode        Clocks and ``scan_en``            Port budgets
 ==========  ================================  ===============================
 ``func``    ``core_clk`` 889 ps,              As in the Konya-DDCE Interface,
-            ``ring_clk`` 10 ns                section 1
-``shift``   both 4 ns, ``scan_en`` = 1        40% of the period on every port
+            ``ring_clk`` 10 ns,               section 1
+            ``scan_en`` held at 0
+``shift``   both 4 ns, ``scan_en`` timed      40% of the period on every port
+            as an input
 ==========  ================================  ===============================
 
 The ring's 4.5-ns budget therefore binds only in ``func``
-(Konya-DDCE Design Review, finding R7).
+(Konya-DDCE Design Review, finding R7). In ``shift``, ``scan_en`` is
+timed against ``core_clk`` to every SE pin, setup and hold, and both
+inputs of every scan flop are timed at 4 ns. Its paths to the
+``ring_clk`` flops and clock gates are a crossing, bounded to one shift
+period from the ``core_clk`` edge without a hold check. ``func`` holds
+``scan_en`` at 0 and times none of its paths.
 
 
 9. Verification

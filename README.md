@@ -21,6 +21,30 @@ the pins by interface, and the power grid is not drawn.
 
 ## Status
 
+**Scan enable timing** (run R25). Until R25 neither sign-off mode timed
+`scan_en`: `func` held it at 0 and `shift` at 1 by case analysis, and
+the timing models gave it no arc. The `shift` mode now times it to the
+SE pin of every scan flop and clock gate at its 1,600-ps budget
+(Konya-DDCE Specification, section 8.2), and both timing models hold
+its setup and hold arcs. Timed so, the flow's tree of the pin, one path
+of 258 buffers 35 levels deep, missed by 2,411.6 ps at the slow corner
+on release 1.1's layout (the flow's extraction). `make signoff`
+therefore applies a `scan_en` tree ECO to both layouts before their
+sign-off (`eco/scan_enable_tree.tcl` through `eco/eco_apply.tcl`, `make
+se-tree-gds` and `make eco-se-tree-gds`): the buffers at every sixth
+level of the path take their input from nine new `BUFx8`, and no start
+cell moves. In R25, built from an empty folder, release 1.1's layout
+came out equal to R22's, and on both layouts with the ECO the worst
+`scan_en` setup slack is +854.8 ps (slow corner) and hold +126.0 ps
+(fast corner), against -2,411.6 and +32.9 ps before. Both recording
+sign-offs ended with SIGNOFF PASS (`konya_ddce` and `konya_ddce_eco`,
+30 passed each), with every project script passing on both layouts;
+`runs/signoff.csv` holds their figures. No clean-checkout `--release`
+run of the recording commit was made. Releases 1.0 and 1.1 as released
+keep the untimed pin and the 36-buffer path. Record:
+`runs/r25_scan_enable.rst`; release notes: Konya-DDCE Release Notes,
+sections 3.5 and 4.
+
 **Release 1.2** is in progress and not released. It corrects the bank
 choice of a pair that opens in the cycle in which a bank set is freed
 (Konya-DDCE Interface, section 8) as a functional ECO on release 1.1's
@@ -91,7 +115,7 @@ project's scripts on each release's recording run:
 | Target of release 1.1 | Limit | Release 1.0 (R16) | Release 1.1 (R22) |
 |---|---|---|---|
 | Hold buffers in the final netlist (`make hold-buffers`) | at most 5,700 | 12,830 | 2,435, met |
-| Standard-cell area | at most 10,650 um² | 11,064.7 um² | 10,197.4 um², met |
+| Standard-cell area | figure | 10,199 um², 2,435 of its cells hold buffers | R25, `make hold-buffers` | 8456b69 |
 | Logic power, workload, TT (`make power-groups`, *estimate*) | at most 32.0 mW | 33.15 mW (clock group 12.08) | 30.77 mW (clock group 10.29), met |
 | `core_clk` register mean, SS (`make clock-report`) | at most 350 ps | 457.6 ps | 402.3 ps, missed |
 | Register arrival spread, SS | at most 60 ps | 93.4 ps | 109.2 ps, missed |
@@ -146,34 +170,35 @@ Specification, section 9.1).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks, every project script passing | R23 | 493ed20 |
-| Frame period (sustained workload) | at most 9,375 cycles | 9,375 | R22, `bench` | 27a68b5 |
-| Latency, last window sample to last record | at most 8,600 cycles | 6,377 | R22, `bench` | 27a68b5 |
-| Stall run (30% tready low) | records identical | identical | R22, `bench` | 27a68b5 |
-| RTL coverage (lines, branches) | 90% each | 98.7%, 97.4% | R22, `coverage` | 27a68b5 |
-| Mutants caught | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20 (100%) | R22, `mutants` | 27a68b5 |
-| Setup slack, SS, both modes, 889 ps, extracted | not negative | +16.9 ps | R22, `slack` | 27a68b5 |
-| Hold slack, worst corner (FF), both modes, extracted | not negative | +8.0 ps (SS +33.8, TT +17.6) | R22, `slack` | 27a68b5 |
-| Setup slack of SRAM paths, SS (*estimate*) | not negative | +30.1 ps in, +335.1 ps out | R22, `make clock-report` | 27a68b5 |
-| Hold slack of SRAM paths, FF (*estimate*) | not negative | +37.4 ps in, +112.7 ps out | R22, `make clock-report` | 27a68b5 |
-| SRAM clock lead at FF, finding R8 (*estimate*) | at least 60 ps | 84.1 to 96.9 ps | R22, `make clock-report` | 27a68b5 |
-| Clock slew, TT | at most 60 ps | 57.1 ps | R22, `clocks` | 27a68b5 |
-| Port skew, `core_clk`, SS | at most 44.45 ps | 42.6 ps | R22, `clocks` | 27a68b5 |
-| Global-route overflow | none | 0 | R22 | 27a68b5 |
-| Detailed routing violations | none | 0 (six iterations, then the route ECO) | R22, `routing` | 27a68b5 |
-| DRC | clean | no marker in a judged rule on the draw of 92 of 459 windows; the flow's deck on all 459 windows: 0 markers outside stock rules beyond the 3,216 at the SRAM abstracts' pin edges | R22, R23; `make drc-whole` on R22's GDS (R23 record) | 27a68b5 |
-| LVS (metal and vias traced to cell pins; the kit has no deck) | clean | 0 shorts, 0 of 66,751 nets open | R22, `lvs` | 27a68b5 |
-| Static IR drop (*estimate*) | at most 3% | 1.06% (VDD), 0.89% (VSS) | R22, `ir` | 27a68b5 |
-| Power, workload, TT (*estimate*) | figure | 76.0 mW (SRAMs 45.3 mW, logic 30.8 mW) | R22, `power`, `make power-groups` | 27a68b5 |
-| Outline | fixed at freeze, 42,897.9 to 42,898.2 um² | 262.008 x 163.728 um (42,898.05 um²) | R22, `goals` | 27a68b5 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, both configurations, every project script passing (recording runs; the last `--release` run was R23 on 493ed20) | R25 | 8456b69 |
+| Frame period (sustained workload) | at most 9,375 cycles | 9,375 | R25, `bench` | 8456b69 |
+| Latency, last window sample to last record | at most 8,600 cycles | 6,377 | R25, `bench` | 8456b69 |
+| Stall run (30% tready low) | records identical | identical | R25, `bench` | 8456b69 |
+| RTL coverage (lines, branches) | 90% each | 98.7%, 97.4% | R25, `coverage` | 8456b69 |
+| Mutants caught | 85% of all, 70% in control | 28 of 30 (93.3%), 20 of 20 (100%) | R25, `mutants` | 8456b69 |
+| Setup slack, SS, both modes, 889 ps, extracted | not negative | +16.6 ps (`shift` +624.3 ps) | R25, `slack` | 8456b69 |
+| Hold slack, worst corner (FF), both modes, extracted | not negative | +8.0 ps (SS +33.7, TT +17.5) | R25, `slack` | 8456b69 |
+| `scan_en` to every SE pin, `shift`, at its 1,600-ps budget | setup and hold not negative | setup +854.8 ps (SS), hold +126.0 ps (FF); 11,835 SE pins timed for setup, 11,650 for hold | R25, `make scan-enable` | 8456b69 |
+| Setup slack of SRAM paths, SS (*estimate*) | not negative | +30.4 ps in, +334.9 ps out | R25, `make clock-report` | 8456b69 |
+| Hold slack of SRAM paths, FF (*estimate*) | not negative | +37.2 ps in, +112.7 ps out | R25, `make clock-report` | 8456b69 |
+| SRAM clock lead at FF, finding R8 (*estimate*) | at least 60 ps | 84.1 to 97.0 ps | R25, `make clock-report` | 8456b69 |
+| Clock slew, TT | at most 60 ps | 57.1 ps | R25, `clocks` | 8456b69 |
+| Port skew, `core_clk`, SS | at most 44.45 ps | 42.8 ps | R25, `clocks` | 8456b69 |
+| Global-route overflow | none | 0 | R25 (flow equal to R22's) | 8456b69 |
+| Detailed routing violations | none | 0 (six iterations, then the route ECO; the `scan_en` tree ECO's routing left none) | R25, `routing` | 8456b69 |
+| DRC | clean | no marker in a judged rule on the draw of 92 of 459 windows; the flow's deck on all 459 windows: 0 markers outside stock rules beyond the 3,216 at the SRAM abstracts' pin edges, on both layouts | R25, `drc`, `make drc-whole` | 8456b69 |
+| LVS (metal and vias traced to cell pins; the kit has no deck) | clean | 0 shorts, 0 of 66,760 nets open | R25, `lvs` | 8456b69 |
+| Static IR drop (*estimate*) | at most 3% | 1.06% | R25, `ir` | 8456b69 |
+| Power, workload, TT (*estimate*) | figure | 76.0 mW (SRAMs 45.3 mW, logic 30.8 mW) | R25, `power` | 8456b69 |
+| Outline | fixed at freeze, 42,897.9 to 42,898.2 um² | 262.008 x 163.728 um (42,898.05 um²) | R25, `goals` | 8456b69 |
 | Starting utilization | 53% | 53.0% | R22 | 27a68b5 |
 | `LANES` | 2 to 4, nearest 50,000 cells | 2 (62,913 cells synthesized) | R01, R22 | 27a68b5 |
-| Scan chains | 8, by domain, none ending on a synchronizer | 7 x 1,629 to 1,630 on `core_clk`, 185 on `ring_clk`, ordered along the tree | R22, `make check-final` | 27a68b5 |
-| Scan shift through every chain of the final netlist | no mismatch | 8 chains, 11,594 flops, none | R22, `make scan-shift` | 27a68b5 |
-| SLVT share | at most 35% of cells | 8.01% (final) | R22, `make check-final` | 27a68b5 |
-| No control output unknown after reset (Icarus, four-state) | none unknown | none in 1,023 core and 91 ring cycles | R22, `make four-state` | 27a68b5 |
-| Standard-cell area | figure | 10,197 um², 2,435 of its cells hold buffers | R22, `make hold-buffers` | 27a68b5 |
-| Hand-off views | built and consistent | LEF, Liberty SS and FF with `pg_pin` supplies and related supply pins, netlists, SPEF, SDC; check passed, each model linked in a top; committed views rebuilt equal | R22, `make views`; R23, `rebuilt` | 493ed20 |
+| Scan chains | 8, by domain, none ending on a synchronizer | 7 x 1,629 to 1,630 on `core_clk`, 185 on `ring_clk`, ordered along the tree | R25, `check_floorplan.tcl` | 8456b69 |
+| Scan shift through every chain of the final netlist | no mismatch | 8 chains, 11,594 flops, none | R25, `scripts/scan_shift.sh` | 8456b69 |
+| SLVT share | at most 35% of cells | 8.01% (final) | R25, `check_vt.tcl` | 8456b69 |
+| No control output unknown after reset (Icarus, four-state) | none unknown | none in 1,023 core and 91 ring cycles | R25, `make four-state` | 8456b69 |
+| Standard-cell area | figure | 10,199 um², 2,435 of its cells hold buffers | R25, `make hold-buffers` | 8456b69 |
+| Hand-off views | built and consistent | LEF, Liberty SS and FF with `pg_pin` supplies, related supply pins and `scan_en` arcs, netlists, SPEF, SDC; check passed, each model linked in a top with an arc on every one of 174 pins; committed views rebuilt equal | R25, `make views`, `rebuilt` | 8456b69 |
 
 Release 1.0's figures (R16, commit 180c17f) are in the Konya-DDCE
 Release Notes, section 1.3, and section 2.3 sets the two releases side
@@ -186,11 +211,13 @@ by side.
 | `.ci/run` | the test command: checks every tool that CI calls, installs the distribution's where missing, then `make ci` |
 | `make ci` | lock, design, bench, coverage and mutants by `signoff`, then lock, design and bench on the ECO's configuration with the patches applied, the model's tests and the sequencer's unit test on the patched copies, the unit tests, the flow through placement with scan stitching, `signoff run --early` on the placed database, the floorplan and scan check with its two bad-input cases, and the SLVT share |
 | `make gds` | synthesis, floorplan, placement, scan stitching, clock tree, global and detailed routing (detailed routing on 12 threads, the rest on 8), the route ECO stage, fill and GDS into `build/flow`: release 1.1's layout |
-| `make signoff` | `make gds`, the sign-off command's extraction and `make views`, then `signoff run signoff/konya_ddce.toml` (every check, both modes, slow, typical and fast corners) and the project's own scripts: scan shift and its bad-input case, four-state reset run, floorplan and scan check and SLVT share on the final database, the clock report, hold buffers and the whole-die DRC stand-in; then `make eco-gds` and `make eco-signoff` |
+| `make signoff` | `make gds` and `make se-tree-gds`, the sign-off command's extraction and `make views`, then `signoff run signoff/konya_ddce.toml` (every check, both modes, slow, typical and fast corners) and the project's own scripts on that layout: scan shift and its bad-input case, four-state reset run, floorplan and scan check and SLVT share on the final database, the clock report, hold buffers and the whole-die DRC stand-in; then `make eco-se-tree-gds` and `make eco-signoff` |
+| `make se-tree-gds`, `make eco-se-tree-gds` | the `scan_en` tree ECO (`eco/scan_enable_tree.tcl` writes the change, `eco/eco_apply.tcl` applies and routes it) on release 1.1's final database into `build/se_tree/flow`, or on the functional ECO's into `build/eco/se_tree/flow`, then the frozen flow's fill, final and GDS steps |
+| `make scan-enable` | paths from `scan_en` to every SE pin in each mode at both corners, on a sign-off run's layout and extraction (`SIGNOFF_DIR`), with the constraints of `SCAN_ENABLE_SDC` |
 | `make eco-sources`, `make eco-model`, `make eco-unit` | copies of `rtl/`, `tb/` and `model/` with the patches of `eco/` in `build/eco/src`, and the model's tests and the sequencer's unit test on them |
 | `make eco-synth`, `make eco-change` | the patched RTL through the frozen synthesis, and the gate change that makes release 1.1's final netlist equal to it in function (`eco/eco_diff.py`, report in `build/eco/change_report.txt`) |
 | `make eco-final`, `make eco-gds` | the change on release 1.1's final database (`eco/eco_apply.tcl`: new cells placed with every start cell held, only new cells repaired, changed nets routed), then the frozen flow's fill, final and GDS steps into `build/eco/flow` |
-| `make eco-signoff` | on the ECO's layout: its extraction and views, `signoff run signoff/konya_ddce_eco.toml`, and the same project scripts as `make signoff`; `make eco-views-commit` copies its LEF and timing models to `views/eco/` |
+| `make eco-signoff` | on the ECO's layout with the `scan_en` tree ECO: its extraction and views, `signoff run signoff/konya_ddce_eco.toml`, and the same project scripts as `make signoff`; `make eco-views-commit` copies its LEF and timing models to `views/eco/` |
 | `make place`, `make cts`, `make global-route`, `make route`, `make final` | the flow up to that stage; each stage reruns when the content of its inputs changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-final` | the placed or final design against the floorplan and scan targets, with bad-input cases, and the SLVT share |
@@ -220,7 +247,7 @@ The project needs these tools on the machine:
   models), Python 3, and a Python with the `klayout` module and NumPy for the
   layout picture.
 
-A clean checkout ran `.ci/run` to the end in 13 minutes (771 s) on 8 threads with an empty home folder and the lock beside it (commit e697e72, the commit of the R24 run record), with the ECO configuration's lock, design and bench, its model tests and its unit test in it.
+A clean checkout ran `.ci/run` to the end in 15 minutes (904 s) on 8 threads with an empty home folder and the lock beside it (commit 8456b69, the constraints and scripts of R25), with the ECO configuration's lock, design and bench, its model tests and its unit test in it.
 
 ## Documents
 
