@@ -435,8 +435,10 @@ Hold buffers in the final netlist          2,435       2,435       2,435       2
 =========================================  ==========  ==========  ==========  ==========
 
 ``make soc-timing`` on the new models of release 1.1's layout gives every
-SoC-side figure within 0.2 ps of R22's. The recording commit of R25 was
-not run again from a clean checkout with ``--release``.
+SoC-side figure within 0.2 ps of R22's. With R25's figures and views
+committed (76f1af8), ``signoff run --release`` of both configurations on
+R25's build gave SIGNOFF PASS, 31 passed each. That build was made from
+the committed files, not from a clean checkout.
 
 
 4. Known weaknesses

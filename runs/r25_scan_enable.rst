@@ -239,6 +239,19 @@ verdicts, with an SLVT share of 8.02%, a register mean of 402.6 and
 rule that is not stock. The hold buffers now lie on the worst paths of
 15,001 endpoints, against 3,351 in R24, for the same reason.
 
+Release bars
+------------
+
+With the figures and views committed (76f1af8), both configurations ran
+again on the same layouts with ``--release`` and their own folders
+(``--out build/release/...``)::
+
+    SIGNOFF PASS konya_ddce: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS konya_ddce_eco: 31 passed; not applicable: antenna, levels, faults
+
+``record`` found every figure equal to ``runs/signoff.csv`` and
+``rebuilt`` the committed views equal to the ones just built.
+
 Not run in R25
 --------------
 
@@ -248,5 +261,6 @@ timing alone. The ``ring_clk`` SE pins have no hold check (the crossing
 scheme), and their setup is held to one shift period from the
 ``core_clk`` edge, not to the ``ring_clk`` edge. Releases 1.0 and 1.1 as
 released (commits 180c17f and 493ed20) keep the untimed pin and the
-36-buffer path. No clean-checkout ``--release`` run of the commit that
-records these figures was made.
+36-buffer path. The ``--release`` runs below used R25's build, which was
+made from the committed files in an emptied folder, not from a clean
+checkout.

@@ -40,5 +40,5 @@ R21  60776f4       tree stage   +11.3       not read     +9.3     --        --  
 R22  60776f4       sign-off     +16.9       0            +8.0     0         0        10,197       release 1.1 record (27a68b5)
 R23  60776f4       sign-off     +16.9       0            +8.0     0         0        10,197       release 1.1, --release PASS (493ed20)
 R24  60776f4+ECO   sign-off     +3.9        0            +8.0     0         0        10,198       release 1.2 ECO: 11 cells in, 4 out
-R25  60776f4+ECO   sign-off     +16.6       0            +8.0     0         0        10,199       scan_en timed; tree ECO, both PASS
+R25  60776f4+ECO   sign-off     +16.6       0            +8.0     0         0        10,199       scan_en tree ECO, --release PASS
 ===  ============  ===========  ==========  ===========  =======  ========  =======  ===========  ===============================

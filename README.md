@@ -39,8 +39,12 @@ came out equal to R22's, and on both layouts with the ECO the worst
 (fast corner), against -2,411.6 and +32.9 ps before. Both recording
 sign-offs ended with SIGNOFF PASS (`konya_ddce` and `konya_ddce_eco`,
 30 passed each), with every project script passing on both layouts;
-`runs/signoff.csv` holds their figures. No clean-checkout `--release`
-run of the recording commit was made. Releases 1.0 and 1.1 as released
+`runs/signoff.csv` holds their figures. With those figures and views
+committed (76f1af8), `signoff run --release` of both configurations on
+the same build ended with `SIGNOFF PASS konya_ddce: 31 passed` and
+`SIGNOFF PASS konya_ddce_eco: 31 passed`, `record` finding every figure
+equal. That build was made from the committed files in an emptied
+folder, not from a clean checkout. Releases 1.0 and 1.1 as released
 keep the untimed pin and the 36-buffer path. Record:
 `runs/r25_scan_enable.rst`; release notes: Konya-DDCE Release Notes,
 sections 3.5 and 4.
@@ -170,7 +174,7 @@ Specification, section 9.1).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, both configurations, every project script passing (recording runs; the last `--release` run was R23 on 493ed20) | R25 | 8456b69 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks, both configurations, every project script passing | R25 | 76f1af8 |
 | Frame period (sustained workload) | at most 9,375 cycles | 9,375 | R25, `bench` | 8456b69 |
 | Latency, last window sample to last record | at most 8,600 cycles | 6,377 | R25, `bench` | 8456b69 |
 | Stall run (30% tready low) | records identical | identical | R25, `bench` | 8456b69 |
