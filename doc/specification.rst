@@ -323,8 +323,10 @@ the result registers during the next pass.
 The frame's bank set is freed when the last refinement read of antenna 1
 has been issued, or, when antenna 1's list has no kept entry, once that
 list is ready and antenna 0's refinement reads have been issued. The free
-comes 5 to 32 enabled cycles before the frame's last record is presented.
-The next frame can start after that.
+comes 7 to 34 enabled cycles before the frame's last record is presented,
+counted at the pins from the last cycle in which a first ``tuser`` finds
+the bank set held to the first cycle in which ``m_axis_tvalid`` carries
+the record. The next frame can start after that.
 
 3.3 Step table
 --------------
@@ -368,11 +370,11 @@ antenna 1 starts when both the refinement reads of antenna 0 and antenna
 path, transform pipeline and the search's row buffer) follow each
 antenna's transform reads. The power and compare of the last pass, the
 gain and the record output follow the last refinement read, so the bank
-set is freed 25, 23 and 29 enabled cycles before antenna 1's last kept
-record at ``LANES`` = 2, 3 and 4, with ``m_axis_tready`` high. When
-antenna 1 keeps no path and antenna 0's records are already out, the
-free comes 2 enabled cycles before antenna 1's first record. The
-workload run measures the frame period and latency (section 9).
+set is freed 27, 25 and 31 enabled cycles before antenna 1's last kept
+record is presented at ``LANES`` = 2, 3 and 4, with ``m_axis_tready``
+high. When antenna 1 keeps no path and antenna 0's records are already
+out, the free comes 4 enabled cycles before antenna 1's first record.
+The workload run measures the frame period and latency (section 9).
 
 3.4 Margins
 -----------

@@ -21,33 +21,11 @@ the pins by interface, and the power grid is not drawn.
 
 ## Status
 
-**Scan enable timing** (run R25). Until R25 neither sign-off mode timed
-`scan_en`: `func` held it at 0 and `shift` at 1 by case analysis, and
-the timing models gave it no arc. The `shift` mode now times it to the
-SE pin of every scan flop and clock gate at its 1,600-ps budget
-(Konya-DDCE Specification, section 8.2), and both timing models hold
-its setup and hold arcs. Timed so, the flow's tree of the pin, one path
-of 258 buffers 35 levels deep, missed by 2,411.6 ps at the slow corner
-on release 1.1's layout (the flow's extraction). `make signoff`
-therefore applies a `scan_en` tree ECO to both layouts before their
-sign-off (`eco/scan_enable_tree.tcl` through `eco/eco_apply.tcl`, `make
-se-tree-gds` and `make eco-se-tree-gds`): the buffers at every sixth
-level of the path take their input from nine new `BUFx8`, and no start
-cell moves. In R25, built from an empty folder, release 1.1's layout
-came out equal to R22's, and on both layouts with the ECO the worst
-`scan_en` setup slack is +854.8 ps (slow corner) and hold +126.0 ps
-(fast corner), against -2,411.6 and +32.9 ps before. Both recording
-sign-offs ended with SIGNOFF PASS (`konya_ddce` and `konya_ddce_eco`,
-30 passed each), with every project script passing on both layouts;
-`runs/signoff.csv` holds their figures. With those figures and views
-committed (76f1af8), `signoff run --release` of both configurations on
-the same build ended with `SIGNOFF PASS konya_ddce: 31 passed` and
-`SIGNOFF PASS konya_ddce_eco: 31 passed`, `record` finding every figure
-equal. That build was made from the committed files in an emptied
-folder, not from a clean checkout. Releases 1.0 and 1.1 as released
-keep the untimed pin and the 36-buffer path. Record:
-`runs/r25_scan_enable.rst`; release notes: Konya-DDCE Release Notes,
-sections 3.5 and 4.
+**Layouts.** `make signoff` builds and signs off two layouts, release
+1.1's and the release 1.2 functional ECO on it (below). Each carries the
+`scan_en` tree ECO (`make se-tree-gds`, `make eco-se-tree-gds`), in which
+nine added `BUFx8` feed every sixth level of the pin's buffer path and no
+start cell moves.
 
 **Release 1.2** is in progress and not released. It corrects the bank
 choice of a pair that opens in the cycle in which a bank set is freed
@@ -119,7 +97,7 @@ project's scripts on each release's recording run:
 | Target of release 1.1 | Limit | Release 1.0 (R16) | Release 1.1 (R22) |
 |---|---|---|---|
 | Hold buffers in the final netlist (`make hold-buffers`) | at most 5,700 | 12,830 | 2,435, met |
-| Standard-cell area | figure | 10,199 um², 2,435 of its cells hold buffers | R25, `make hold-buffers` | 8456b69 |
+| Standard-cell area | at most 10,650 um² | 11,064.7 um² | 10,197.4 um², met |
 | Logic power, workload, TT (`make power-groups`, *estimate*) | at most 32.0 mW | 33.15 mW (clock group 12.08) | 30.77 mW (clock group 10.29), met |
 | `core_clk` register mean, SS (`make clock-report`) | at most 350 ps | 457.6 ps | 402.3 ps, missed |
 | Register arrival spread, SS | at most 60 ps | 93.4 ps | 109.2 ps, missed |
@@ -159,6 +137,9 @@ release 1.1 misses two of its own targets (above).
   does not count as stock (R18); on release 1.1, `make drc-whole` on R22's GDS, the layout of release 1.1, found the same: 0 markers outside the SRAM pins in a rule that is not stock, and the 3,216 M4.S.2 and M4.S.3 markers of the SRAM abstracts' pin edges (R23 record). It is the flow's deck, not the sign-off
   command's check, and it judges neither density nor LVS (row
   `drc-window-coverage` in `signoff/pending`).
+- The `--release` runs of both layouts (R25, SIGNOFF PASS, 31 checks
+  each) used a build made from the committed files in an emptied
+  folder, not from a clean checkout.
 - Mutants 12 and 20 survive; both were read as equivalent under the
   Interface's rules, not proved. These and the other known weaknesses
   are listed in the Konya-DDCE Release Notes, section 4.
